@@ -1,0 +1,225 @@
+.. ============================================================================
+.. plan.rst : design plan, floorplan and clocking of ypsilanti-SFT
+.. ============================================================================
+
+===========================
+ypsilanti-SFT Design Plan
+===========================
+
+1. Design
+=========
+
+ypsilanti-SFT fits lateral shower shapes to the strips of one calorimeter
+plane of a fixed-target photon spectrometer. The trigger ASIC carries two
+blocks, one per strip plane. Strip energies enter on the south edge at eight
+strips per beat. The spine finds the showers and hands 8-strip windows to
+eight fit tiles, and the sixteen largest clusters of each plane leave on the
+north edge. The block is an ASAP7 hard macro closed at 1.125 GHz (888.9 ps)
+at SS, 0.63 V, 100 C, with hold also met at FF.
+
+The ports, registers and handshakes are given in the interface
+specification, and the fit arithmetic in the fit algorithm specification.
+This plan gives the structure, the sizes and the budgets.
+
+2. Levels
+=========
+
+The block has two levels, each timed in the modes ``func`` and ``shift``.
+
+============  ============  ==========================================================  ================
+Level         Top module    Contents                                                    Planned cells
+============  ============  ==========================================================  ================
+``sft_tile``  ``sft_tile``  one fit tile, hardened once and placed eight times          25,000
+``sft_top``   ``sft_top``   spine logic, ten SRAMs and the tiles ``u_tile0``..``u_tile7``  16,000 of its own
+============  ============  ==========================================================  ================
+
+Tiles 0 to 3 form the west column and tiles 4 to 7 the east column, each
+numbered from north to south. The east column uses the tile mirrored about
+the vertical axis (MY), so both columns face the spine.
+
+3. Spine
+========
+
+The spine is the logic of ``sft_top`` outside the tiles. Its units are listed
+below.
+
+======================  ======  ===============================================================
+Unit                    Clock   Function
+======================  ======  ===============================================================
+``u_peak_finder``       clk     plane framing, two 256x128 strip buffers, seed scan, windows
+``u_dispatcher``        clk     windows to tiles on credits, round robin, column buses
+``u_template_store``    clk     eight 256x64 template SRAMs and the APB multiplexer
+``u_collector``         clk     two banks of the sixteen largest clusters, result link
+``u_fit_ctrl``          clk     run control, configuration copy, clk end of the handshake
+``u_apb_regs``          pclk    APB3 register file, pclk end of the handshake
+======================  ======  ===============================================================
+
+The peak finder writes each plane into the strip buffer of its tag and scans
+a complete plane one word per cycle, with a window of three words that moves
+along the buffer. No seed list is stored, so a plane can hold any number of
+showers. The scan stalls when the dispatcher holds an item that no tile can
+take, and it starts a plane only while the collector bank of that plane's tag
+is free. The result chain therefore never needs back-pressure.
+
+4. Fit tile
+===========
+
+4.1 Contexts and passes
+-----------------------
+
+A tile holds eight fit contexts and a two-entry input buffer, which is ten
+windows and ten credits. The contexts are served in turn. A pass serves one
+shower of one context and takes ``8 / LANES`` cycles, so each context returns
+every ``64 / LANES`` cycles, which is 16 at the planned four lanes. A fit is
+eight passes, so a tile completes one fit every 16 cycles and the eight tiles
+one fit every two cycles. At that rate each tile reads one 64-bit template
+row per cycle.
+
+4.2 Template loop
+-----------------
+
+The template loop runs from a context's read to the write-back of its new
+parameters, and must close before the context's next pass, within 16
+cycles. The planned stages at four lanes are listed below.
+
+======  ====================================================  ============
+Cycles  Stage                                                 Place
+======  ====================================================  ============
+1       context read, row address                             tile
+1       address register at the tile port to the SRAM pins    tile to spine
+1       SRAM read, back to the tile's input register          spine to tile
+1       second half row                                       tile
+2       alignment, prediction multiply, residual              tile
+3       residual products, lane adder tree, sum of halves     tile
+3       reciprocal, gain multiplies, rounding, saturation     tile
+1       write-back                                            tile
+13      total, 3 cycles of margin                             
+======  ====================================================  ============
+
+The SRAM read takes 218 ps in its typical-only view, and is timed with a 10%
+derate. Every tile port is registered inside the tile, so a path between
+tile and spine crosses the boundary once. The tile's side of a port path may
+take 30% of the period (267 ps), so the tile's constraints set 70% of the
+period outside, and the top keeps 70% for the channel, the SRAM and the
+spine.
+
+4.3 Result chain
+----------------
+
+Each tile passes clusters north on the result chain, one per slot, and fills
+empty slots from a 16-entry FIFO. A column offers one slot per cycle against
+an average demand of half a cluster per cycle. Contexts loaded together finish
+together, so a tile can finish eight two-cluster fits in one 128-cycle fit
+period, and the FIFO is sized for those sixteen clusters.
+
+5. Floorplan
+============
+
+5.1 Block
+---------
+
+From west to east the block holds the west tile column, a channel, the west
+template SRAMs, the central band with the strip buffers and the spine logic,
+the east template SRAMs, a channel and the east tile column. The sizes below
+were estimated for the first floorplan and are set again from synthesis.
+
+============================  ==============  =====================================================
+Item                          Estimate        Basis
+============================  ==============  =====================================================
+Tile cell area, synthesized   3,950 um2       5,500 scan flops at 0.36 um2, 19,500 cells at 0.10 um2
+Tile cell area, routed        4,750 um2       20% growth from scan, clock tree, hold and repair
+Tile core                     119 x 69 um     58% utilization on the routed tile
+Channels                      10 um           at most 12 um
+Spine central band            45 um           two strip buffers of 16.7 um facing 12 um of logic
+Spine width                   82 um           two template SRAM columns with halos and the band
+North strip                   28 um           result chains into the collector, and the keep-out
+Block                         about 340 x 340 um
+============================  ==============  =====================================================
+
+Tile utilization is the standard-cell area without fill and decap over the
+tile's core area, measured on the routed tile, and must be 58% within two
+points.
+
+5.2 Macros
+----------
+
+The ``fakeram`` macros have all their pins on the west edge in R0. Each
+macro is oriented so that its pin edge faces the logic it serves.
+
+==========================  ===========  ======================================================
+Macro                       Orientation  Pin edge faces
+==========================  ===========  ======================================================
+west template SRAMs 0..3    R0           its tile, across the west channel
+east template SRAMs 4..7    MY           its tile, across the east channel
+west strip buffer           MY           the peak finder, east of it
+east strip buffer           R0           the peak finder, west of it
+west tiles 0..3             R0           spine edge east
+east tiles 4..7             MY           spine edge west
+==========================  ===========  ======================================================
+
+The tile columns end 28 um below the north edge. The northeast corner holds a
+25 x 25 um keep-out for the process and temperature monitor, with placement
+and routing blockages on M1 to M7.
+
+5.3 Tile
+--------
+
+The datapath stands along the spine edge, so the template rows travel a few
+microns, and the context store lies behind it. The window, template,
+configuration and clock pins are on the spine edge. The chain and scan pins
+stand at the same offsets on the north and south edges, near the spine edge,
+so a column chains straight across each channel.
+
+6. Clocks
+=========
+
+``clk`` enters on the south edge at the spine's centre. One trunk runs north
+to the spine's mid-height, and a balanced tree with equal arms reaches the
+clock pins of all eight tiles, which stand at the middle of their spine
+edges. The eight tile clock pins must arrive within 10 ps of each other at
+SS. The spine's registers and the SRAMs hang on leaf trees balanced to the
+mean arrival at the tiles' port registers. ``pclk`` has its own small tree in
+the south of the spine. The clock budgets are split between the levels as
+follows.
+
+=====================================  ======  =======
+Item                                   Plan    Limit
+=====================================  ======  =======
+Top, ``clk`` port to tile clock pins   280 ps
+Tile, clock pin to any register        280 ps  350 ps
+Tile port-register arrivals            30 ps   40 ps
+Block, ``clk`` port to any register    560 ps  595 ps
+Skew in a tile                         70 ps   80 ps
+Skew across the block                  90 ps   100 ps
+=====================================  ======  =======
+
+7. Scan and clock gating
+========================
+
+Full scan uses the kit's SDFH flops, swapped in after floorplanning and
+stitched by location after global placement. Each tile has four chains, and
+each column links the chains of its four tiles in series, from the south
+tile's south edge to the north tile's north edge. The block has 13 chains:
+``scan_in[3:0]`` for the west column, ``[7:4]`` for the east column,
+``[11:8]`` for the spine's ``clk`` domain and ``[12]`` for the ``pclk`` domain.
+No chain crosses a clock domain or ends on a synchronizer's first stage. The
+two flops of each reset synchronizer have an asynchronous reset and are not
+scanned. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with
+``scan_en`` on the test enable, and the wrapper opens the gate while its unit
+is in reset.
+
+8. Power
+========
+
+The tile's grid uses the M1 and M2 rails and M5 straps, which are its power
+pins. The top's grid uses the rails, M5 and M6 straps over the spine, M6
+straps across the tiles at a pitch of 16 um or less, and a mesh on M8 and M9
+over the whole block that feeds the tiles' M5 straps and the SRAMs' M4 pins
+through stacked vias. Signal routing stays on M1 to M5 in a tile and M1 to M7
+at the top.
+
+The 3% static drop is shared as 1% inside the tile and 2% at the top. The
+tile's drop is computed with its supplies fed only where the top's M6 straps
+cross its M5 straps. The SRAMs' timing views charge 1.345 pJ per clock edge,
+about 3.2 mW at 1.125 GHz, which is more than the 2.0 mW and 3.0 mW of the
+requirements, so the drop is computed at no less than the assumed power.
