@@ -59,7 +59,7 @@ package sft_pkg;
   typedef struct packed {
     logic              frame_error;
     logic [10:0]       windows;
-    logic [15:0]       sequence;
+    logic [15:0]       plane_number;
     logic              tag;
   } plane_end_t;
 
