@@ -275,12 +275,12 @@ module sft_apb_regs (
   // No transfer ends while the register file is in reset
   a_ready_in_reset: assert property (
     @(posedge pclk)
-    !presetn |-> !pready
+    (presetn !== 1'b1) |-> (pready !== 1'b1)
   );
 
   // An access that needs the clk domain is refused while it is in reset
   a_refused_in_fit_reset: assert property (
-    @(posedge pclk) disable iff (!presetn)
+    @(posedge pclk) disable iff (presetn !== 1'b1)
     (pready && needs_clk && fit_reset) |-> pslverr
   );
 

@@ -163,14 +163,14 @@ module sft_dispatcher
   // --------------------------------------------------------------------------
 
   end_tag_is_sequence_bit : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !pass_end || item_end[0] == item_end[1]
   );
 
   // A counter below zero wraps above ten, so one bound covers both limits
   for (genvar tile = 0; tile < TILES; tile++) begin : g_credit_check
     credit_in_range : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       credit[tile] <= FULL_CREDIT
     );
   end

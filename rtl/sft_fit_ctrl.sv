@@ -250,13 +250,13 @@ module sft_fit_ctrl
 
   // Template SRAMs are enabled from APB only while switched to APB
   a_enable_selected: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (|tpl_ce) |-> tpl_select
   );
 
   // A run never holds the switch on APB
   a_run_on_tiles: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     rx_enable |-> !tpl_select
   );
 

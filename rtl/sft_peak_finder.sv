@@ -159,11 +159,11 @@ module sft_peak_finder
   // --------------------------------------------------------------------------
 
   strip_ready_in_reset : assert property (
-    @(posedge clk) !(strip_ready && !rst_n)
+    @(posedge clk) !(strip_ready === 1'b1 && rst_n !== 1'b1)
   );
 
   buffer_port_conflict : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (buffer_write & buffer_read) == '0
   );
 

@@ -539,7 +539,7 @@ module sft_peak_scan
 
   // Window starts are at least four strips apart
   two_windows_per_word : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !pair_valid || (second_open & (second_open - 1'b1)) == '0
   );
 

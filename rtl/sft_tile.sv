@@ -535,10 +535,10 @@ module sft_tile
     end
   end
 
-  window_limit: assert property (@(posedge clk) disable iff (!rst_n_q)
+  window_limit: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     windows_held <= 5'(TILE_CREDITS));
 
-  single_push: assert property (@(posedge clk) disable iff (!rst_n_q)
+  single_push: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     !(finish_a && finish_b));
 
   // Template loop, from the context read of a pass to its write-back
@@ -567,10 +567,10 @@ module sft_tile
   end
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_loop_check
-    loop_written_before_read: assert property (@(posedge clk) disable iff (!rst_n_q)
+    loop_written_before_read: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
       !(issue_valid && turn_group == '0 && turn_context == 3'(index)) || !loop_open_q[index]);
 
-    loop_written_in_time: assert property (@(posedge clk) disable iff (!rst_n_q)
+    loop_written_in_time: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
       !loop_open_q[index] || 6'(cycle_q - read_cycle_q[index]) < 6'(TEMPLATE_LOOP));
   end
 

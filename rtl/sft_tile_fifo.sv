@@ -71,10 +71,10 @@ module sft_tile_fifo #(
   assign count = count_q;
 
   // Overflow and underflow
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !push || pop || int'(count_q) < DEPTH);
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pop || !empty);
 
 endmodule
