@@ -18,6 +18,20 @@ name = "shift"
 sdc  = ["constraints/sft_tile.shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The spine, the channel and the SRAM take 70% of the period outside the
+# tile, which leaves the tile's side 30% (267 ps in func).
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,20 @@
+# ==============================================================================
+# picture.tcl : fit tile placement picture
+# ==============================================================================
+
+source flow/common/platform.tcl
+
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# M1 and M2 are hidden, so that the cells, pins and M5 straps show
+save_image -resolution 0.05 \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE_PNG)
