@@ -1,0 +1,50 @@
+# ==============================================================================
+# detail_place.tcl : block repair and legal placement
+# ==============================================================================
+
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/top/config.tcl
+
+read_libraries 1
+read_tile_libraries
+open_stage $build_dir/global_place.odb
+read_constraints $sdc_file
+free_test_inputs $test_ports
+set_layout_rc $signal_layers $clock_layers
+set_cell_choices
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage       $build_dir/detail_place.timing.rpt
+report_design_area > $build_dir/detail_place.area.rpt
+report_cell_usage  > $build_dir/detail_place.cells.rpt
+report_vt_share      $build_dir/detail_place.vt.rpt
+
+save_stage $build_dir/detail_place
+
+# ------------------------------------------------------------------------------
+# Routability
+# ------------------------------------------------------------------------------
+
+# A trial global route shows the congestion in the channels and at the macro
+# pins in the log; it is not saved
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose -report_file_name $build_dir/detail_place.legal.rpt}]} {
+  record_failure "illegal placement, see $build_dir/detail_place.legal.rpt"
+}
+check_constraints $build_dir/detail_place.setup.rpt
+check_macros
+check_supplies {VDD VSS}
+finish_checks
