@@ -61,15 +61,15 @@ class Draft:
         return result
 
 
-def plane_beats(strips, last=True):
-    """Beats of a strip list, strip_last on the final beat when last is set."""
+def plane_beats(strips):
+    """Beats of a strip list, with strip_last on its final beat."""
     count = len(strips) // model.BEAT_STRIPS
     beats = []
     for b in range(count):
         data = 0
         for k in range(model.BEAT_STRIPS):
             data |= (strips[8 * b + k] & 0xFFFF) << (16 * k)
-        beats.append((int(last and b == count - 1), data))
+        beats.append((int(b == count - 1), data))
     return beats
 
 
@@ -136,6 +136,8 @@ def basic_pairs_and_ends(rng):
     strips = draft.strips()
     strips[897:900] = [-32768, -20000, -2]
     strips[902:906] = [-2, -32768, -5000, -2]
+
+    # Strips just below the pedestal, with local maxima
     strips[1200:1300] = [-2] * 100
     strips[1250] = -1
     strips[1300:1310] = [-32768, -1, -32768, -2, -300, -2, -32768, 0, -1, -2]
@@ -146,14 +148,18 @@ def basic_shapes(rng):
     draft = Draft()
     draft.shower(4000, 1.5)
     draft.shower(4000, 2046.5)
+    draft.shower(3000, 1024.3)
+
+    # Plateaus and flat tops
     draft.place(300, [0, 100, 900, 300, 300, 100, 0])
     draft.place(400, [0, 50, 200, 500, 500, 500, 100, 0])
+    draft.place(600, [0, 200, 200, 200, 200, 0])
+    draft.place(700, [0, 400, 300, 300, 350, 350, 100, 0])
+
+    # Strips at and just above the threshold
     draft.place(500, [0, BASIC_THRESHOLD, 0])
     draft.place(510, [0, BASIC_THRESHOLD + 1, 0])
     draft.place(520, [0, BASIC_THRESHOLD, BASIC_THRESHOLD, 0])
-    draft.place(600, [0, 200, 200, 200, 200, 0])
-    draft.place(700, [0, 400, 300, 300, 350, 350, 100, 0])
-    draft.shower(3000, 1024.3)
     return draft.strips()
 
 
@@ -201,6 +207,7 @@ def basic_mix(rng):
 
 
 def basic_full(rng):
+    """Seeds on every second strip, the most windows a plane can hold."""
     strips = [0] * model.STRIPS
     for i in range(0, model.STRIPS, 2):
         strips[i] = rng.randrange(100, 30000)
@@ -221,6 +228,9 @@ def basic():
 
 NOISE_THRESHOLD = 60
 
+# Dense planes are drawn again until noise leaves the window count exact
+ATTEMPTS = 20
+
 
 def random_case():
     rng = random.Random(202)
@@ -235,18 +245,21 @@ def random_case():
 
 def dense_plane(rng, windows=256):
     """A plane of exactly one window every eight strips, pairs and singles."""
-    while True:
+    for _ in range(ATTEMPTS):
         draft = Draft()
         for block in range(windows):
             base = 8 * block
             if rng.random() < 0.5:
-                draft.shower(log_uniform(rng, 400, 4000), base + 1.5 + rng.uniform(-0.3, 0.3))
-                draft.shower(log_uniform(rng, 400, 4000), base + 4.5 + rng.uniform(-0.3, 0.3))
+                for centre in (1.5, 4.5):
+                    energy = log_uniform(rng, 400, 4000)
+                    draft.shower(energy, base + centre + rng.uniform(-0.3, 0.3))
             else:
-                draft.shower(log_uniform(rng, 200, 8000), base + 3.5 + rng.uniform(-0.3, 0.3))
+                energy = log_uniform(rng, 200, 8000)
+                draft.shower(energy, base + 3.5 + rng.uniform(-0.3, 0.3))
         strips = draft.strips(rng, 2.0)
         if count_windows(strips, NOISE_THRESHOLD) == windows:
             return strips
+    raise RuntimeError(f"no plane of {windows} windows in {ATTEMPTS} attempts")
 
 
 def workload():
@@ -258,9 +271,9 @@ def burst_plane(rng, busy_beats=100):
     draft = Draft()
     for beat in range(busy_beats):
         if rng.random() < 0.95:
-            base = 8 * beat
-            draft.shower(log_uniform(rng, 500, 6000), base + 1.5 + rng.uniform(-0.3, 0.3))
-            draft.shower(log_uniform(rng, 500, 6000), base + 4.5 + rng.uniform(-0.3, 0.3))
+            for centre in (1.5, 4.5):
+                energy = log_uniform(rng, 500, 6000)
+                draft.shower(energy, 8 * beat + centre + rng.uniform(-0.3, 0.3))
     strips = draft.strips(rng, 2.0)
     tail = quiet_plane(rng, NOISE_THRESHOLD, 10.0)
     quiet_start = 8 * busy_beats + 8
@@ -282,21 +295,24 @@ def framing():
     def normal():
         return plane_beats(random_plane(rng, 20, 8.0))
 
+    # Plane of 255 beats
     short = random_plane(rng, 20, 8.0)[:8 * 255]
     short[2030:2040] = [0, 0, 100, 2000, 5000, 3000, 1200, 900, 1500, 2500]
 
+    # Plane of 257 beats, with a shower in the beat that is dropped
     extra = Draft(model.STRIPS + 8)
     for _ in range(20):
         extra.shower(log_uniform(rng, 100, 30000), rng.uniform(0.0, model.STRIPS))
     extra.shower(20000, model.STRIPS + 3.5)
-    long = extra.strips(rng, 8.0)
+    overlong = extra.strips(rng, 8.0)
 
+    # Plane of one beat
     single = Draft(8)
     single.shower(5000, 3.5)
 
     beats = normal()
     beats += plane_beats(short) + normal()
-    beats += plane_beats(long) + normal()
+    beats += plane_beats(overlong) + normal()
     beats += plane_beats(single.strips()) + normal()
     return Case(40, beats)
 
@@ -334,7 +350,7 @@ def late_plane(rng, windows=80, busy_beats=100):
     """A plane whose windows all lie in its last busy_beats beats."""
     first = model.STRIPS - 8 * busy_beats
     spacing = 8 * busy_beats / windows
-    while True:
+    for _ in range(ATTEMPTS):
         draft = Draft()
         for index in range(windows):
             base = first + spacing * index
@@ -342,10 +358,12 @@ def late_plane(rng, windows=80, busy_beats=100):
                 draft.shower(log_uniform(rng, 300, 5000), base + 3.5)
                 draft.shower(log_uniform(rng, 300, 5000), base + 6.5)
             else:
-                draft.shower(log_uniform(rng, 200, 20000), base + 5.5 + rng.uniform(-0.3, 0.3))
+                energy = log_uniform(rng, 200, 20000)
+                draft.shower(energy, base + 5.5 + rng.uniform(-0.3, 0.3))
         strips = draft.strips(rng, 2.0)
         if count_windows(strips, NOISE_THRESHOLD) == windows:
             return strips
+    raise RuntimeError(f"no plane of {windows} windows in {ATTEMPTS} attempts")
 
 
 def lanes():
@@ -400,6 +418,10 @@ def generate(root):
 
 def compare(expected, actual):
     differences = []
+    if actual.is_dir():
+        for entry in sorted(actual.iterdir()):
+            if entry.is_dir() and entry.name not in CASES:
+                differences.append(f"{entry.name} is not a case")
     for name in CASES:
         for file_name in CASE_FILES:
             wanted = expected / name / file_name

@@ -250,8 +250,9 @@ def fit_pass(window, shower, partner, template, amp_gain, pos_gain,
 
     # Amplitude step
     amp_product = check_width(sp * amp_gain, WIDTH_AMP_PRODUCT)
-    da = sat(rna(amp_product, AMP_SHIFT), STRIP_MIN, STRIP_MAX)
-    if da != rna(amp_product, AMP_SHIFT):
+    raw_da = rna(amp_product, AMP_SHIFT)
+    da = sat(raw_da, STRIP_MIN, STRIP_MAX)
+    if da != raw_da:
         events["amp_step_saturated"] += 1
     amp = sat(shower.amp + da, 0, AMP_MAX)
     if amp == 0 and shower.amp + da < 0:

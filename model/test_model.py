@@ -16,7 +16,7 @@ TEMPLATE = make_table()
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Planes, windows and beats
 # ----------------------------------------------------------------------------
 
 def plane_with(values, at=100):
@@ -37,15 +37,12 @@ def shower_window(energy, axis):
     return windows[0]
 
 
-def first_steps(window, passes=1):
-    shower = model.Shower(pos=16 * window.off_a + 8, amp=window.strips[window.off_a])
+def first_step(window):
+    start = 16 * window.off_a + 8
+    shower = model.Shower(pos=start, amp=window.strips[window.off_a])
     absent = model.Shower(pos=0, amp=0)
-    steps = []
-    for _ in range(passes):
-        before = shower.pos
-        model.fit_pass(window, shower, absent, TEMPLATE, AMP_GAIN, POS_GAIN)
-        steps.append(shower.pos - before)
-    return steps
+    model.fit_pass(window, shower, absent, TEMPLATE, AMP_GAIN, POS_GAIN)
+    return shower.pos - start
 
 
 def beat(strips, last=0):
@@ -55,7 +52,7 @@ def beat(strips, last=0):
     return (last, data)
 
 
-def beats_of(count, last_at, fill=1):
+def beats_of(count, last_at, fill):
     return [beat([fill] * 8, int(b == last_at)) for b in range(count)]
 
 
@@ -208,7 +205,7 @@ def test_position_step_does_not_grow_with_energy():
     for angle in (0, 3, 7):
         for offset in (0.1, 0.25, 0.4, 0.6, 0.75, 0.9):
             axis = 256 * angle + 100 + offset
-            steps = [first_steps(shower_window(energy, axis))[0]
+            steps = [first_step(shower_window(energy, axis))
                      for energy in (100, 300, 1000, 3000, 10000, 30000)]
             assert max(steps) - min(steps) <= 2, steps
             assert all((step > 0) == (offset > 0.5) for step in steps), steps
@@ -341,8 +338,8 @@ def test_tile_records():
     assert record >> 147 == 1023
 
     cluster = model.Cluster(amp=0xFFFF, position=0x7FFF, number=1023, shower=1)
-    record = model.cluster_record(cluster, last=True, tag=0)
-    assert record == (1 << 43) - 1
+    assert model.cluster_record(cluster, last=True, tag=1) == (1 << 44) - 1
+    assert model.cluster_record(cluster, last=False, tag=0) == (1 << 42) - 1
 
 
 # ----------------------------------------------------------------------------
