@@ -150,10 +150,11 @@ def check_layer(result, layer, wanted):
 
 def flow_top_layer(settings):
     text = Path(settings).read_text()
-    match = re.search(r"set\s+\S*(?:max_routing_layer|MAX_ROUTING_LAYER|top_routing_layer)\S*\s+(\S+)", text)
-    if not match:
-        raise SystemExit(f"check_floorplan: {settings} sets no maximum routing layer")
-    return match.group(1).strip('"')
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)", text, re.M))
+    if "signal_layers" not in values:
+        raise SystemExit(f"check_floorplan: {settings} sets no signal_layers")
+    layers = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), values["signal_layers"])
+    return layers.split("-")[-1]
 
 
 def scan_share(layout):
@@ -193,7 +194,7 @@ def check_tile(result, layout, sizes, classes, args):
         core = (right - min(xs) - (min(xs) - left)) * (max(ys) + site_height - min(ys))
     utilization = 100.0 * area / core
     projected = utilization * (1.0 if args.routed else ROUTED_GROWTH)
-    label = "routed" if args.routed else f"placed {utilization:.1f}%, projected at {int(100 * (ROUTED_GROWTH - 1))}% growth"
+    label = "routed" if args.routed else f"placed {utilization:.1f}%, projected at {round(100 * (ROUTED_GROWTH - 1))}% growth"
     result.item("utilization", abs(projected - TILE_UTIL_TARGET) <= TILE_UTIL_BAND,
                 f"{projected:.1f}% ({label}), target {TILE_UTIL_TARGET}% within {TILE_UTIL_BAND} points")
 

@@ -10,7 +10,10 @@ read_libraries 1
 read_tile_libraries
 open_stage $build_dir/pdn.odb
 read_constraints $sdc_file
-free_test_inputs $test_ports
+
+# The test inputs keep their functional case analysis here. Freed at 888.9 ps,
+# scan_en would be timed into the tiles' scan enable arcs, a path that only
+# switches at the 10 ns shift clock. Repair still buffers its fanout.
 set_layout_rc $signal_layers $clock_layers
 set_cell_choices
 

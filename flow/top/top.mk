@@ -11,7 +11,7 @@ TOP_CONFIG  := flow/top/config.tcl
 TOP_NETLIST ?= $(TOP)/synth/synth.v
 
 # Abstract of the fit tile, from the tile's own flow
-TOP_TILE_VIEWS ?= $(BUILD)/sft_tile/abstract
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 TOP_TILE_LEF   := $(TOP_TILE_VIEWS)/sft_tile.lef
 TOP_TILE_LIBS  := ss $(TOP_TILE_VIEWS)/sft_tile.ss.lib ff $(TOP_TILE_VIEWS)/sft_tile.ff.lib
 TOP_TILE_FILES := $(TOP_TILE_LEF) $(filter %.lib,$(TOP_TILE_LIBS))

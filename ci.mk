@@ -1,0 +1,70 @@
+# ==============================================================================
+# ci.mk : checks run on every landing
+# ==============================================================================
+
+SIGNOFF_CI := $(BUILD)/signoff-ci
+CI_GROUPS  ?= lock,design,bench,mutants
+LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-early \
+        tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
+
+ci: ci-model ci-function ci-tile ci-top ci-early
+	@echo "ci: every check passed"
+
+# ------------------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------------------
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+	python3 -m model.gen_cases --check
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF) run signoff/sft_tile.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_tile
+	$(SIGNOFF) run signoff/sft_top.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_top
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+# The placed tile, scan flops and repairs included, is proved against the RTL
+tile-equiv-rtl: $(TILE)/detail_place.odb
+	$(EQUIV_RTL) $(TILE)/equiv_rtl $(TILE)/detail_place.v sft_tile $(TILE)/synth/stages \
+	  "SFT_LANES=$(LANES)" scan_out $(TILE_RTL)
+
+# Utilization is held on the routed tile, which the block's views need anyway
+tile-floorplan-check: $(TILE)/final.odb
+	python3 scripts/check_floorplan.py --level tile --def $(TILE)/final.def --routed \
+	  --settings $(TILE_CONFIG) --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+TOP_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+              fakeram_256x64 fakeram_256x128,--lef $(LEF_DIR)/$(lef).lef) --lef $(TOP_TILE_LEF)
+
+top-floorplan-check: $(TOP)/detail_place.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/detail_place.def --settings $(TOP_CONFIG) $(TOP_LEFS)
+
+# The floorplan check must fail on a block whose strip buffers are turned
+# round, whose keep-out holds a cell and whose result port is on the wrong edge
+floorplan-check-faults: $(TOP)/detail_place.odb
+	@mkdir -p $(BUILD)/floorplan_faults
+	python3 scripts/plant_floorplan_faults.py $(TOP)/detail_place.def $(BUILD)/floorplan_faults/faulty.def
+	@if python3 scripts/check_floorplan.py --level top --def $(BUILD)/floorplan_faults/faulty.def \
+	    --settings $(TOP_CONFIG) $(TOP_LEFS) > $(BUILD)/floorplan_faults/check.log 2>&1; then \
+	  echo "the floorplan check passed a faulty block"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(BUILD)/floorplan_faults/check.log
+	@for item in macros/orientation keepout pins/sides; do \
+	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_faults/check.log || { echo "missed fault: $$item"; exit 1; }; \
+	done
+
+ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-floorplan-check
+
+ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
+
+ci-early: tile-early top-early
