@@ -318,6 +318,15 @@ module sft_collector
   always_ff @(posedge clk) begin
     if (take) begin
       res_word <= next_word;
+    end
+  end
+
+  // The last flag is reset as well, so the link shows no unknown control bit
+  // before its first word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else if (take) begin
       res_last <= next_last;
     end
   end
