@@ -31,6 +31,7 @@ VIEWER         = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # ------------------------------------------------------------------------------
 
 SIMULATOR     := poppy sim
+SIMULATE      := tools/simulate.sh
 SIM_SEED      ?= 1
 
 # $(call simulate_netlist,FILE_LIST,TOP) runs a gate-level testbench from X,
