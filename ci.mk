@@ -6,10 +6,10 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_GROUPS  ?= lock,design,bench,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: ci ci-model ci-function ci-tile ci-top ci-early \
+.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early \
         tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
 
-ci: ci-model ci-function ci-tile ci-top ci-early
+ci: ci-model ci-sim ci-function ci-tile ci-top ci-early
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
@@ -68,3 +68,34 @@ ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-floorplan-check
 ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
 
 ci-early: tile-early top-early
+
+# ------------------------------------------------------------------------------
+# Own simulations
+# ------------------------------------------------------------------------------
+
+SIM        := $(BUILD)/sim
+BENCH_SRC  := -f tb/sft_rtl.f tb/sft_tb_pkg.sv tb/sft_tb_apb_check.sv tb/sft_tb_reset_check.sv \
+              tb/sft_tb_stream_check.sv tb/sft_tb.sv
+LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle
+
+.PHONY: sim-lanes2 sim-xcheck
+
+# The RTL at two lanes must give the same results on every case; the
+# workload run is left out, because its rate halves by design
+sim-lanes2:
+	@for run in $(LANES2_RUNS); do \
+	  if $(SIMULATE) $(SIM)/lanes2/$$run.log sft_tb "SFT_LANES=2" "+test=$$run +period_ns=0.8889" $(BENCH_SRC) \
+	      && grep -q '^BENCH PASS' $(SIM)/lanes2/$$run.log; then \
+	    echo "  lanes 2, $$run: pass"; \
+	  else \
+	    echo "  lanes 2, $$run: FAIL, see $(SIM)/lanes2/$$run.log"; exit 1; \
+	  fi; \
+	done
+
+# Four-state run: no control output is unknown after the resets
+sim-xcheck:
+	@$(SIMULATE) $(SIM)/xcheck.log sft_xcheck_tb "" "" -f tb/sft_rtl.f tb/sft_xcheck_tb.sv \
+	  || { tail -3 $(SIM)/xcheck.log; exit 1; }
+	@grep '^XCHECK PASS' $(SIM)/xcheck.log
+
+ci-sim: sim-xcheck sim-lanes2
