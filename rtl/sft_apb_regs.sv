@@ -43,6 +43,16 @@ module sft_apb_regs (
   input  logic [63:0]  ack_data
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Address map
   // --------------------------------------------------------------------------
@@ -274,13 +284,13 @@ module sft_apb_regs (
 
   // No transfer ends while the register file is in reset
   a_ready_in_reset: assert property (
-    @(posedge pclk)
+    @(posedge pclk) disable iff (!checks_armed)
     (presetn !== 1'b1) |-> (pready !== 1'b1)
   );
 
   // An access that needs the clk domain is refused while it is in reset
   a_refused_in_fit_reset: assert property (
-    @(posedge pclk) disable iff (presetn !== 1'b1)
+    @(posedge pclk) disable iff (presetn !== 1'b1 || !checks_armed)
     (pready && needs_clk && fit_reset) |-> pslverr
   );
 

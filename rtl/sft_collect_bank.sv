@@ -18,6 +18,16 @@ module sft_collect_bank
   output logic [BANK_DEPTH-1:0]            held
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Keys are held largest first. The lower key must be smaller than the
   // upper one and comes only with it.
 
@@ -78,12 +88,12 @@ module sft_collect_bank
 
   // Insertion checks
   a_lower_with_upper: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !lower_valid || (upper_valid && lower_key < upper_key)
   );
 
   a_held_packed: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ((held >> 1) & ~held) == '0
   );
 

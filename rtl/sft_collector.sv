@@ -28,6 +28,16 @@ module sft_collector
   output logic        idle
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int KEY_BITS  = 42;
   localparam int WORD_BITS = 43;
 
@@ -230,17 +240,17 @@ module sft_collector
 
     // Bank life checks
     a_claim_free: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !claim || state == BANK_FREE
     );
 
     a_end_open: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !end_here || state == BANK_OPEN
     );
 
     a_returned_within_count: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       state inside {BANK_FREE, BANK_OPEN} || returned <= windows
     );
 
@@ -339,17 +349,17 @@ module sft_collector
 
   // Clusters only for a bank that is claimed and not yet closed
   a_west_bank_filling: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !west_valid || bank_state[west_cluster.tag] inside {BANK_OPEN, BANK_COUNTED}
   );
 
   a_east_bank_filling: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !east_valid || bank_state[east_cluster.tag] inside {BANK_OPEN, BANK_COUNTED}
   );
 
   a_result_held: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !$past(res_valid && !res_ready)
       || (res_valid && res_data == $past(res_data) && res_last == $past(res_last))
   );

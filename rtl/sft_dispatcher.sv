@@ -31,6 +31,16 @@ module sft_dispatcher
   output logic                idle
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS  = $clog2(TILE_CREDITS + 1);
   localparam int TILE_BITS    = $clog2(TILES);
   localparam int COLUMN_TILES = TILES / 2;
@@ -163,14 +173,14 @@ module sft_dispatcher
   // --------------------------------------------------------------------------
 
   end_tag_is_sequence_bit : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !pass_end || item_end[0] == item_end[1]
   );
 
   // A counter below zero wraps above ten, so one bound covers both limits
   for (genvar tile = 0; tile < TILES; tile++) begin : g_credit_check
     credit_in_range : assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       credit[tile] <= FULL_CREDIT
     );
   end

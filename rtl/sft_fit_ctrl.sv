@@ -55,6 +55,16 @@ module sft_fit_ctrl
   input  logic [TILES-1:0][63:0]  tpl_rdata
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Synchronizers
   // --------------------------------------------------------------------------
@@ -250,13 +260,13 @@ module sft_fit_ctrl
 
   // Template SRAMs are enabled from APB only while switched to APB
   a_enable_selected: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (|tpl_ce) |-> tpl_select
   );
 
   // A run never holds the switch on APB
   a_run_on_tiles: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rx_enable |-> !tpl_select
   );
 

@@ -38,6 +38,16 @@ module sft_peak_finder
   output logic          idle
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic                write_valid;
   logic                write_buffer;
   logic [7:0]          write_address;
@@ -159,11 +169,11 @@ module sft_peak_finder
   // --------------------------------------------------------------------------
 
   strip_ready_in_reset : assert property (
-    @(posedge clk) !(strip_ready === 1'b1 && rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed) !(strip_ready === 1'b1 && rst_n !== 1'b1)
   );
 
   buffer_port_conflict : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (buffer_write & buffer_read) == '0
   );
 

@@ -40,6 +40,16 @@ module sft_peak_scan
   output logic                scan_idle
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BEAT_STRIPS = STRIPS / BEATS;
   localparam int PAIR_REACH  = 4;
 
@@ -539,7 +549,7 @@ module sft_peak_scan
 
   // Window starts are at least four strips apart
   two_windows_per_word : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !pair_valid || (second_open & (second_open - 1'b1)) == '0
   );
 

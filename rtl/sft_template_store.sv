@@ -6,6 +6,7 @@ module sft_template_store
   import sft_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst_n,
 
   // Tile side
   input  logic [TILES-1:0]        tile_rd,
@@ -19,6 +20,16 @@ module sft_template_store
   input  logic [7:0]              apb_addr,
   input  logic [63:0]             apb_wdata
 );
+
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Access multiplexer
@@ -119,7 +130,7 @@ module sft_template_store
 
   // A tile never reads while the copies are switched to APB
   a_no_tile_read: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_armed)
     apb_select |-> (tile_rd == '0)
   );
 

@@ -535,10 +535,20 @@ module sft_tile
     end
   end
 
-  window_limit: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  window_limit: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
     windows_held <= 5'(TILE_CREDITS));
 
-  single_push: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+  single_push: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
     !(finish_a && finish_b));
 
   // Template loop, from the context read of a pass to its write-back
@@ -567,10 +577,10 @@ module sft_tile
   end
 
   for (genvar index = 0; index < CONTEXTS; index++) begin : g_loop_check
-    loop_written_before_read: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    loop_written_before_read: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
       !(issue_valid && turn_group == '0 && turn_context == 3'(index)) || !loop_open_q[index]);
 
-    loop_written_in_time: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+    loop_written_in_time: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || !checks_armed)
       !loop_open_q[index] || 6'(cycle_q - read_cycle_q[index]) < 6'(TEMPLATE_LOOP));
   end
 

@@ -17,6 +17,16 @@ module sft_tile_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // Assertions are armed by the first reset, because a random start state
+  // holds no invariant until then
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // DEPTH must be a power of two, because the indices wrap by themselves
   localparam int INDEX_BITS = $clog2(DEPTH);
 
@@ -71,10 +81,10 @@ module sft_tile_fifo #(
   assign count = count_q;
 
   // Overflow and underflow
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !push || pop || int'(count_q) < DEPTH);
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !pop || !empty);
 
 endmodule

@@ -300,6 +300,7 @@ module sft_top
   // holds them while a template request is high.
   sft_template_store u_template_store (
     .clk        (clk),
+    .rst_n      (spine_rst_n),
     .tile_rd    (tpl_rd),
     .tile_addr  (tpl_addr),
     .tile_data  (tpl_data),
