@@ -5,8 +5,8 @@
 
 set -euo pipefail
 
-if [[ $# -ne 5 ]]; then
-  echo "usage: $0 WORK_DIR GOLDEN.v CANDIDATE.v TOP CONSTANTS" >&2
+if [[ $# -ne 5 && $# -ne 6 ]]; then
+  echo "usage: $0 WORK_DIR GOLDEN.v CANDIDATE.v TOP CONSTANTS [UNCOMPARED_OUTPUTS]" >&2
   exit 2
 fi
 
@@ -15,12 +15,21 @@ golden=$2
 candidate=$3
 top=$4
 constants=$5
+uncompared=${6:-}
 
 # eqcheck refuses linked paths and inputs in its own folder
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$golden" "$work/in/golden.v"
 cp "$candidate" "$work/in/candidate.v"
+
+# Outputs that scan stitching rewired become inner wires of both netlists
+for port in $uncompared; do
+  for netlist in "$work/in/golden.v" "$work/in/candidate.v"; do
+    perl -0pi -e "s/(module\s+$top\s*\([^;]*?)[,\s]*\b$port\b([^;]*?\);)/\$1\$2/; \
+                  s/\boutput\s+((\[[^\]]*\]\s*)?)$port;/wire \$1$port;/" "$netlist"
+  done
+done
 
 libraries=$(tclsh <<'TCL'
 source flow/common/platform.tcl
@@ -39,6 +48,8 @@ mode: strict
 clock: ['clk']
 constants: $constants
 control_rule: off
+threads: 4
+budget_wall_s: 1800
 report_json: report.json
 YAML
 

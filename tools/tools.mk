@@ -37,6 +37,7 @@ SIM_SEED      ?= 1
 # $(call simulate_netlist,FILE_LIST,TOP) runs a gate-level testbench from X,
 # without the cells' timing
 simulate_netlist = $(SIMULATOR) -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify
+
 EQUIVALENCE   := eqcheck --config
 EQUIV_NETLISTS := tools/equiv_netlists.sh
 EQUIV_RTL      := tools/equiv_rtl.sh
