@@ -98,18 +98,97 @@ $(eval $(call tile_stage,floorplan,$(TILE_NETLIST)))
 $(eval $(call tile_stage,scan,$(TILE)/floorplan.odb))
 $(eval $(call tile_stage,pdn,$(TILE)/scan.odb))
 $(eval $(call tile_stage,global_place,$(TILE)/pdn.odb))
-$(eval $(call tile_stage,detail_place,$(TILE)/global_place.odb))
+$(eval $(call tile_stage,stitch,$(TILE)/global_place.odb))
+$(eval $(call tile_stage,detail_place,$(TILE)/stitch.odb))
+$(eval $(call tile_stage,cts,$(TILE)/detail_place.odb))
+$(eval $(call tile_stage,route,$(TILE)/cts.odb))
+$(eval $(call tile_stage,final,$(TILE)/route.odb))
 
 $(TILE)/placed.png: $(TILE)/detail_place.odb flow/tile/picture.tcl
 	$(call run_logged,$(TILE)/logs/picture.log, \
 	  PICTURE_DEF=$(TILE)/detail_place.def PICTURE_PNG=$@ $(VIEWER) flow/tile/picture.tcl)
+
+$(TILE)/routed.png: $(TILE)/final.odb flow/tile/picture.tcl
+	$(call run_logged,$(TILE)/logs/routed_picture.log, \
+	  PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$@ $(VIEWER) flow/tile/picture.tcl)
+
+# ------------------------------------------------------------------------------
+# Timing, views and GDS of the final layout
+# ------------------------------------------------------------------------------
+
+PYTHON        ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+TILE_VIEWS    := $(TILE)/views
+TILE_CORNERS  := ss tt ff
+TILE_MODES    := func shift
+
+.SECONDARY: $(foreach mode,$(TILE_MODES),$(TILE)/stamps/timing.$(mode)) \
+            $(foreach corner,$(TILE_CORNERS),$(TILE)/stamps/views.$(corner))
+
+# Each sign-off mode is timed in a run of its own
+$(TILE)/stamps/timing.%: $(TILE)/final.odb FORCE
+	$(call stamp,$@,$(TILE)/final.odb flow/tile/timing.tcl $(TILE_CONFIG) $(FLOW_COMMON) constraints/sft_tile.$*.sdc,$(LAYOUT))
+
+$(TILE)/timing.%.rpt: $(TILE)/stamps/timing.%
+	$(call run_logged,$(TILE)/logs/timing.$*.log,TIMING_MODE=$* $(LAYOUT) flow/tile/timing.tcl)
+
+# Each corner's view is written in a run of its own, the abstract with
+# the first
+$(TILE)/stamps/views.%: $(TILE)/final.odb FORCE
+	$(call stamp,$@,$(TILE)/final.odb $(TILE)/final.$*.spef flow/tile/views.tcl $(TILE_CONFIG) $(FLOW_COMMON) $(TILE_SDC),$(LAYOUT))
+
+$(TILE_VIEWS)/sft_tile.%.lib: $(TILE)/stamps/views.%
+	$(call run_logged,$(TILE)/logs/views.$*.log,VIEW_CORNER=$* $(LAYOUT) flow/tile/views.tcl)
+
+$(TILE_VIEWS)/sft_tile.lef: $(TILE_VIEWS)/sft_tile.$(firstword $(TILE_CORNERS)).lib
+
+TILE_GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+                                       --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/stamps/gds: $(TILE)/final.odb FORCE
+	$(call stamp,$@,$(TILE)/final.def scripts/def_to_gds.py,$(TILE_GDS_INPUTS))
+
+$(TILE)/final.gds: $(TILE)/stamps/gds
+	$(call run_logged,$(TILE)/logs/gds.log, \
+	  $(LAYOUT_PYTHON) scripts/def_to_gds.py --def $(TILE)/final.def $(TILE_GDS_INPUTS) --top sft_tile --out $@)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# The final netlist shifts a random pattern through every chain. The fault
+# run feeds one flop from its own output and must fail.
+TILE_SCAN_BENCH = $(PYTHON) scripts/scan_bench.py --netlist $(TILE)/final.v \
+  --chains $(TILE)/final.chains.rpt --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+  --model tb/models/ICGx1_ASAP7_75t_R.sv --bench rtl/sft_pkg.sv --bench tb/sft_tile_scan_tb.sv
+
+tile-scan-sim: $(TILE)/final.odb
+	@$(TILE_SCAN_BENCH) --out $(TILE)/scan_sim > $(TILE)/logs/scan_bench.log
+	$(call run_logged,$(TILE)/logs/scan_sim.log,$(call simulate_netlist,$(TILE)/scan_sim/files.f,sft_tile_scan_tb))
+	@grep -h 'scan shift' $(TILE)/logs/scan_sim.log | sed 's/^/    /'
+
+tile-scan-sim-fault: $(TILE)/final.odb
+	@$(TILE_SCAN_BENCH) --break-chain --out $(TILE)/scan_sim_fault > $(TILE)/logs/scan_bench_fault.log
+	@if $(call simulate_netlist,$(TILE)/scan_sim_fault/files.f,sft_tile_scan_tb) \
+	    > $(TILE)/logs/scan_sim_fault.log 2>&1; then \
+	  echo "  broken chain: the simulation passed, the bench missed the fault"; exit 1; \
+	fi
+	@echo "  broken chain: $$(head -1 $(TILE)/logs/scan_bench_fault.log), \
+	  $$(grep -h -o 'scan shift failed.*' $(TILE)/logs/scan_sim_fault.log)"
+	@grep -q 'scan shift failed' $(TILE)/logs/scan_sim_fault.log
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global-place tile-place \
-        tile-picture tile-place-equiv tile-early tile-place-faults tile-clean
+        tile-picture tile-place-equiv tile-early tile-place-faults tile-clean \
+        tile-stitch tile-cts tile-route tile-final tile-timing tile-gds tile-views \
+        tile-routed-picture tile-scan-sim tile-scan-sim-fault tile-signoff tile-final-equiv \
+        tile-final-faults
 
 tile-synth:        $(TILE_NETLIST)
 tile-floorplan:    $(TILE)/floorplan.odb
@@ -119,13 +198,34 @@ tile-global-place: $(TILE)/global_place.odb
 tile-place:        $(TILE)/detail_place.odb
 	@sed -n '1,3p' $(TILE)/detail_place.timing.rpt | sed 's/^/    /'
 tile-picture:      $(TILE)/placed.png
+tile-stitch:       $(TILE)/stitch.odb
+tile-cts:          $(TILE)/cts.odb
+	@sed -n '1,7p' $(TILE)/cts.clock.rpt | sed 's/^/    /'
+tile-route:        $(TILE)/route.odb
+tile-final:        $(TILE)/final.odb
+	@sed -n '1,4p' $(TILE)/final.timing.rpt | sed 's/^/    /'
+	@sed -n '3,4p' $(TILE)/final.utilization.rpt | sed 's/^/    /'
+tile-timing:       $(foreach mode,$(TILE_MODES),$(TILE)/timing.$(mode).rpt)
+	@for mode in $(TILE_MODES); do echo "    $$mode"; sed -n '1,4p' $(TILE)/timing.$$mode.rpt | sed 's/^/    /'; done
+tile-gds:          $(TILE)/final.gds
+tile-views:        $(TILE_VIEWS)/sft_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib)
+tile-routed-picture: $(TILE)/routed.png
 
 TILE_SIGNOFF := signoff/sft_tile.toml
 
 # The placed netlist, scan flops and repairs included, is proved against the
 # synthesized one with scan_en held low
 tile-place-equiv: $(TILE)/detail_place.odb
-	$(EQUIV_NETLISTS) $(TILE)/equiv $(TILE_NETLIST) $(TILE)/detail_place.v sft_tile '{scan_en: 0}'
+	$(EQUIV_NETLISTS) $(TILE)/equiv $(TILE_NETLIST) $(TILE)/detail_place.v sft_tile '{scan_en: 0}' scan_out
+
+# A whole run takes minutes, so it is best started in the background
+tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
+	$(SIGNOFF) run $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
+
+# The final netlist against the synthesized one, with scan_en held low and
+# the stitched scan outputs left out
+tile-final-equiv: $(TILE)/final.odb
+	$(EQUIV_NETLISTS) $(TILE)/final_equiv $(TILE_NETLIST) $(TILE)/final.v sft_tile '{scan_en: 0}' scan_out
 
 tile-early: $(TILE)/detail_place.odb
 	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE)/detail_place.def --out $(BUILD)/signoff-early/sft_tile
@@ -161,11 +261,39 @@ tile-place-faults: $(TILE)/pdn.odb
 	  grep -q 'CHECK FAILED' $$dir/global_place.log; \
 	done
 
+# ------------------------------------------------------------------------------
+# Checks of the final stage, each seen to fail
+# ------------------------------------------------------------------------------
+
+# A chain cut in a copy of the routed database, and a wire planted across
+# signal wires, must each stop the final stage with the named failure.
+TILE_FINAL_FAULTS := $(TILE)/final_faults
+
+tile-final-faults: $(TILE)/route.odb
+	@rm -rf $(TILE_FINAL_FAULTS)
+	@for fault in chain short; do \
+	  dir=$(TILE_FINAL_FAULTS)/$$fault; mkdir -p $$dir; \
+	  FAULT=$$fault FAULT_DIR=$$dir $(LAYOUT) flow/tile/faults.tcl > $$dir/plant.log 2>&1 \
+	    || { echo "  $$fault: the fault could not be planted"; exit 1; }; \
+	  if TILE_DIR=$$dir $(LAYOUT) flow/tile/final.tcl > $$dir/final.log 2>&1; then \
+	    echo "  $$fault: the final stage passed, the check missed the fault"; exit 1; \
+	  fi; \
+	  message=$$(grep -e 'CHECK FAILED' -e 'scan chain' -e 'scan flops' $$dir/final.log | paste -sd ';' || true); \
+	  echo "  $$fault: $${message:-failed without a check message}"; \
+	  test -n "$$message"; \
+	done
+
 # ==============================================================================
 # Top level
 # ==============================================================================
 
 -include flow/top/top.mk
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+include ci.mk
 
 # ==============================================================================
 # Help
@@ -183,4 +311,17 @@ help:
 	@echo "tile-place-equiv    prove the placed netlist against the synthesized one"
 	@echo "tile-early          early sign-off on the placed tile"
 	@echo "tile-place-faults   plant faults and see the global placement checks fail"
+	@echo "tile-stitch         scan chains stitched by location"
+	@echo "tile-cts            clock tree, setup and hold repair"
+	@echo "tile-route          global and detailed routing"
+	@echo "tile-final          fill, extraction, final netlist and timing"
+	@echo "tile-timing         timing of the final layout in each sign-off mode"
+	@echo "tile-gds            $(TILE)/final.gds"
+	@echo "tile-views          abstract and timing views at each corner"
+	@echo "tile-routed-picture $(TILE)/routed.png"
+	@echo "tile-scan-sim       shift a pattern through the chains of the final netlist"
+	@echo "tile-scan-sim-fault break a chain and see the shift simulation fail"
+	@echo "tile-final-equiv    prove the final netlist against the synthesized one"
+	@echo "tile-final-faults   plant a cut chain and a short and see the final checks fail"
+	@echo "tile-signoff        whole sign-off run of the tile"
 	@echo "tile-clean          remove $(TILE)"

@@ -32,6 +32,19 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4.0
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The RTL declares the scan ports with the outputs tied low. The layout swaps
+# every flop for a scan flop and stitches the chains by location, so the
+# netlists are compared with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 

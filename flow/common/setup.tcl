@@ -10,10 +10,13 @@ set_thread_count $threads
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-proc read_libraries {{with_srams 0}} {
+proc read_libraries {{with_srams 0} {corner_list ""}} {
   global corners
-  define_corners {*}$corners
-  foreach corner $corners {
+  if {$corner_list eq ""} {
+    set corner_list $corners
+  }
+  define_corners {*}$corner_list
+  foreach corner $corner_list {
     set files [liberty_files $corner]
     if {$with_srams} {
       set files [concat $files [sram_liberty_files]]
@@ -117,16 +120,15 @@ proc set_cell_choices {} {
 # ------------------------------------------------------------------------------
 
 proc report_stage {report_file} {
-  global corners
   set channel [open $report_file w]
   puts $channel [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
-  foreach corner $corners {
+  foreach corner [lmap corner [sta::corners] { $corner name }] {
     puts $channel [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
   close $channel
-  report_checks -path_delay max -corner [lindex $corners 0] -group_path_count 5 \
+  report_checks -path_delay max -corner [[lindex [sta::corners] 0] name] -group_path_count 5 \
     -fields {fanout capacitance slew} >> $report_file
 }
 
@@ -152,5 +154,34 @@ proc report_vt_share {report_file} {
     puts $channel [format "%-6s %8d %7.1f%% %10.1f" $flavor [dict get $counts $flavor] \
       [expr {100.0 * [dict get $counts $flavor] / $total}] [dict get $areas $flavor]]
   }
+  close $channel
+}
+
+# Standard cells over the core, fill and decap left out, without and with
+# the taps
+proc report_utilization {report_file} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set cells 0.0
+  set taps  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+      set taps [expr {$taps + $area}]
+    } elseif {[string match CORE* [$master getType]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set scale [expr {double([$block getDefUnits]) ** 2}]
+  set channel [open $report_file w]
+  puts $channel [format "%-20s %10s %8s" item area_um2 percent]
+  puts $channel [format "%-20s %10.1f %8s" core [expr {$core_area / $scale}] ""]
+  puts $channel [format "%-20s %10.1f %7.1f%%" cells [expr {$cells / $scale}] [expr {100 * $cells / $core_area}]]
+  puts $channel [format "%-20s %10.1f %7.1f%%" "cells and taps" [expr {($cells + $taps) / $scale}] \
+    [expr {100 * ($cells + $taps) / $core_area}]]
   close $channel
 }

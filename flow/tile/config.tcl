@@ -40,6 +40,15 @@ set strap_pitch    10.8
 set strap_offset   5.4
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Band height of the chain order, near sqrt(2 A / N) for a stripe of area A
+# holding N flops (1,500 um2 and 1,370 flops), so that the wire across the
+# bands and the wire along them are about equal.
+set scan_band    1.62
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -48,3 +57,36 @@ set clock_layers     M4-M5
 set place_density    0.70
 set setup_margin     0
 set route_adjustment 0.25
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx12_ASAP7_75t_R}
+set clock_max_skew    60
+set clock_max_slew    50
+
+# Hold is repaired 12 ps past zero, because sign-off's extraction reads the
+# short scan paths a few ps faster than the flow does
+set hold_margin       12
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The router keeps off M1 and reaches the cells' M1 pins by V1 alone. A
+# router wire on M1 widens a pin over its V0, which the GDS rule
+# V0.M1.AUX.3 does not allow.
+set bottom_route_layer M2
+set top_route_layer    M5
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+set view_corners {ss tt ff}
+
+# Each threshold voltage has its own implant, so fill comes in all three
+set fill_cells   {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

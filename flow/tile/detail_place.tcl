@@ -7,7 +7,7 @@ source flow/common/checks.tcl
 source flow/tile/config.tcl
 
 read_libraries
-open_stage $build_dir/global_place.odb
+open_stage $build_dir/stitch.odb
 read_constraints $sdc_file
 free_test_inputs $test_ports clk
 set_layout_rc $signal_layers $clock_layers

@@ -5,11 +5,34 @@
 source flow/common/setup.tcl
 source flow/tile/config.tcl
 
-open_stage $build_dir/pdn.odb
+set stage [expr {$::env(FAULT) in {chain short} ? "route" : "pdn"}]
+open_stage $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 switch $::env(FAULT) {
+  chain {
+    # One scan flop takes its own output, as before stitching, so the
+    # chain through it is cut
+    set flop [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+      expr {[$inst findITerm SI] ne "NULL" ? [$inst getName] : [continue]}
+    }]] 100]
+    set inst [$block findInst $flop]
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
+    puts "fed $flop from its own output"
+  }
+  short {
+    # A supply wire on M3 across the middle of the die, over signal wires
+    set net   [odb::dbNet_create $block planted_short]
+    $net setSpecial
+    $net setSigType GROUND
+    set swire [odb::dbSWire_create $net ROUTED]
+    set layer [[ord::get_db_tech] findLayer M3]
+    set x     [expr {[[$block getDieArea] dx] / 2}]
+    odb::dbSBox_create $swire $layer $x [expr {10 * $dbu}] [expr {$x + 72}] [expr {50 * $dbu}] STRIPE
+    puts "planted an M3 wire on net [$net getName]"
+  }
   supply {
     # The connection rules are lost, so global_connect cannot mend the
     # supply pin that one cell loses
@@ -35,4 +58,4 @@ switch $::env(FAULT) {
   }
 }
 
-write_db $::env(FAULT_DIR)/pdn.odb
+write_db $::env(FAULT_DIR)/$stage.odb

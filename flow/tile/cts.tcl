@@ -1,0 +1,63 @@
+# ==============================================================================
+# cts.tcl : fit tile clock tree and hold repair
+# ==============================================================================
+
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+source flow/tile/config.tcl
+
+read_libraries
+open_stage $build_dir/detail_place.odb
+read_constraints $sdc_file
+free_test_inputs $test_ports clk
+set_layout_rc $signal_layers $clock_layers
+set_cell_choices
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wire at 51 ohm/um, while the tree is routed on
+# M4 and M5 (19 ohm/um), so the estimate takes M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Port budgets count from the mean register arrival, which only exists once
+# the tree is built, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_test_inputs $test_ports clk
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage         $build_dir/cts.timing.rpt
+report_clock_tree    $build_dir/cts.clock.rpt
+report_design_area > $build_dir/cts.area.rpt
+report_cell_usage  > $build_dir/cts.cells.rpt
+report_vt_share      $build_dir/cts.vt.rpt
+
+save_stage $build_dir/cts
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose -report_file_name $build_dir/cts.legal.rpt}]} {
+  record_failure "illegal placement, see $build_dir/cts.legal.rpt"
+}
+check_constraints $build_dir/cts.setup.rpt
+check_supplies {VDD VSS} 1
+finish_checks

@@ -1,0 +1,15 @@
+name,figure,value
+sft_tile,bench_cycles,36415
+sft_tile,bench_fits_per_kcycle,500
+sft_tile,cell_area_um2,3617.3
+sft_tile,core_area_um2,6122.2
+sft_tile,die_area_um2,6479.59
+sft_tile,excepted_endpoints,0
+sft_tile,exceptions,2
+sft_tile,hold_slack_ns,0.004479
+sft_tile,period_ns,0.8889
+sft_tile,power_mw,5.98063
+sft_tile,setup_slack_ns,0.03346
+sft_tile,synth_cells,16441
+sft_tile,timed_endpoints,22096
+sft_tile,wire_length_um,97504.7
