@@ -37,6 +37,19 @@ gds  = "build/sft_tile/final.gds"
 lib  = { slow = "build/sft_tile/views/sft_tile.ss.lib", typical = "build/sft_tile/views/sft_tile.tt.lib", fast = "build/sft_tile/views/sft_tile.ff.lib" }
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The RTL declares the scan ports with the outputs tied low. The layout swaps
+# every flop for a scan flop and stitches the chains by location, so the
+# netlists are compared with the shift enable held low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
