@@ -52,11 +52,17 @@ module sft_tb;
   localparam real  PCLK_PHASE_NS  = 3.217;
   localparam real  RESET_NS       = 100.0;
 
-  real  clk_period_ns = 0.8889;
+  function automatic real period_argument();
+    real  period_ns;
+    period_ns = 0.8889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns;
+  endfunction
+
+  real  clk_period_ns = period_argument();
 
   initial begin : clk_source
     int  period_ps;
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
     period_ps = int'(clk_period_ns * 1000.0);
     forever begin
       #(real'(period_ps / 2) / 1000.0);
@@ -94,21 +100,22 @@ module sft_tb;
   bit      apb_up       = 1'b0;
   bit      fit_reset_seen = 1'b0;
 
-  // Strip source
+  // Strip source, held after hold_beat beats of queued plane hold_span
+  localparam int  NO_HOLD = -1000;
+
   int      source_planes [$];
   int      planes_queued  = 0;
   int      source_index   = 0;
   int      span_end       = 0;
   int      span_ordinal   = -1;
   int      span_taken     = 0;
-  localparam int  NO_HOLD = -1000;
-
   int      hold_span      = NO_HOLD;
   int      hold_beat      = 0;
   int      gap_percent    = 0;
   bit      offering       = 1'b0;
   bit      random_inputs  = 1'b0;
   longint  first_beat_cycle = -1;
+  longint  run_set_cycle    = -1;
 
   // Result sink
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_HOLD} sink_mode_t;
@@ -160,7 +167,7 @@ module sft_tb;
   logic [15:0]   case_threshold   [MAX_CASES];
   logic [15:0]   case_gain        [MAX_CASES];
 
-  string         CASE_FILES [5] = '{"config.hex", "template.hex", "beats.hex", "results.hex", "sizes.hex"};
+  string         case_files [5] = '{"config.hex", "template.hex", "beats.hex", "results.hex", "sizes.hex"};
 
   int            total_beats  = 0;
   int            total_words  = 0;
@@ -198,9 +205,9 @@ module sft_tb;
     step   = {"loading case ", name};
 
     // Files present
-    foreach (CASE_FILES[index]) begin
-      if (!file_readable({folder, CASE_FILES[index]})) begin
-        fail({"cannot read ", folder, CASE_FILES[index]});
+    foreach (case_files[index]) begin
+      if (!file_readable({folder, case_files[index]})) begin
+        fail({"cannot read ", folder, case_files[index]});
         finish_bench();
       end
     end
@@ -510,8 +517,13 @@ module sft_tb;
       strip_valid <= 1'($urandom);
       strip_data  <= {$urandom, $urandom, $urandom, $urandom};
       strip_last  <= 1'($urandom);
+      scan_en     <= 1'($urandom);
+      scan_in     <= 13'($urandom);
+      offering     = 1'b0;
       return;
     end
+    scan_en <= 1'b0;
+    scan_in <= '0;
 
     // Offered beat stays
     if (offering && !beat_taken) begin
@@ -627,57 +639,141 @@ module sft_tb;
   // ==========================================================================
 
   localparam int  APB_WAIT_LIMIT = 64;
+  localparam int  PROBE_CYCLES   = 5;
+
+  // The bus is driven from a clocked process. Verilator resumes a task that
+  // waits on an edge after the block's registers have moved, and applies the
+  // task's nonblocking assignments at once.
+  typedef struct packed {
+    logic          write;
+    logic [11:0]   address;
+    logic [31:0]   value;
+    logic          probe;
+  } apb_request_t;
+
+  typedef enum int {BUS_IDLE, BUS_SETUP, BUS_ACCESS} bus_state_t;
+
+  apb_request_t  apb_requests [$];
+  int            apb_posted    = 0;
+  int            apb_finished  = 0;
+  int            apb_setups    = 0;
+  real           apb_setup_time = 0.0;
+  bit            apb_random    = 1'b0;
+  logic [31:0]   apb_data      [$];
+  apb_outcome_t  apb_outcomes  [$];
+  real           apb_end_times [$];
+  logic [11:0]   apb_addresses [$];
+
+  bus_state_t    bus_state     = BUS_IDLE;
+  apb_request_t  bus_request   = '0;
+  int            bus_cycles    = 0;
+
+  always @(posedge pclk) begin : apb_master
+    if (apb_random) begin
+      psel      <= 1'($urandom);
+      penable   <= 1'($urandom);
+      pwrite    <= 1'($urandom);
+      paddr     <= 12'($urandom_range(11) * 4);
+      pwdata    <= $urandom;
+      bus_state  = BUS_IDLE;
+    end else begin
+
+      // Transfer in progress
+      case (bus_state)
+        BUS_SETUP: begin
+          if (presetn !== 1'b1 && !bus_request.probe) begin
+            end_transfer(APB_ABANDONED, '0);
+          end else begin
+            penable   <= 1'b1;
+            bus_state  = BUS_ACCESS;
+            bus_cycles = 0;
+          end
+        end
+        BUS_ACCESS: begin
+          bus_cycles++;
+          if (bus_request.probe) begin
+            if (bus_cycles >= PROBE_CYCLES) begin
+              end_transfer(APB_DONE, '0);
+            end
+          end else if (presetn !== 1'b1) begin
+            end_transfer(APB_ABANDONED, '0);
+          end else if (pready === 1'b1) begin
+            end_transfer(pslverr === 1'b1 ? APB_REFUSED : APB_DONE, prdata);
+          end else if (bus_cycles >= APB_WAIT_LIMIT) begin
+            end_transfer(APB_TIMEOUT, '0);
+          end
+        end
+        default: ;
+      endcase
+
+      // Next setup phase, back to back with the transfer that just ended
+      if (bus_state == BUS_IDLE) begin
+        if (apb_requests.size() != 0) begin
+          bus_request = apb_requests.pop_front();
+          psel      <= 1'b1;
+          penable   <= 1'b0;
+          pwrite    <= bus_request.write;
+          paddr     <= bus_request.address;
+          pwdata    <= bus_request.write ? bus_request.value : $urandom;
+          bus_state  = BUS_SETUP;
+          apb_setups++;
+          apb_setup_time = $realtime;
+        end else begin
+          psel      <= 1'b0;
+          penable   <= 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic void end_transfer(apb_outcome_t outcome, logic [31:0] data);
+    if (outcome == APB_DONE && bus_request.write && bus_request.address == REG_CTRL) begin
+      run_set = bus_request.value[0];
+      if (run_set) begin
+        run_set_cycle = cycle;
+      end
+    end
+    apb_outcomes.push_back(outcome);
+    apb_data.push_back(data);
+    apb_end_times.push_back($realtime);
+    apb_finished++;
+    bus_state = BUS_IDLE;
+  endfunction
+
+  // Transfer queued for the bus, returning its ticket
+  function automatic int apb_post(logic write, logic [11:0] address, logic [31:0] value, bit probe = 1'b0);
+    apb_requests.push_back('{write: write, address: address, value: value, probe: probe});
+    apb_addresses.push_back(address);
+    apb_posted++;
+    return apb_posted;
+  endfunction
+
+  task automatic apb_wait(int ticket, output logic [31:0] data, output apb_outcome_t outcome);
+    while (apb_finished < ticket) begin
+      @(posedge pclk);
+    end
+    data    = apb_data[ticket - 1];
+    outcome = apb_outcomes[ticket - 1];
+  endtask
 
   task automatic apb_access(input  logic          write,
                             input  logic [11:0]   address,
                             input  logic [31:0]   value,
                             output logic [31:0]   data,
                             output apb_outcome_t  outcome);
-    int  waited;
-
-    data    = '0;
-    outcome = APB_TIMEOUT;
-    waited  = 0;
-
-    // Setup phase
-    @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= address;
-    pwdata  <= write ? value : $urandom;
-
-    // Access phase
-    @(posedge pclk);
-    if (presetn !== 1'b1) begin
-      outcome = APB_ABANDONED;
-    end else begin
-      penable <= 1'b1;
-      while (waited < APB_WAIT_LIMIT) begin
-        @(posedge pclk);
-        waited++;
-        if (presetn !== 1'b1) begin
-          outcome = APB_ABANDONED;
-          break;
-        end
-        if (pready === 1'b1) begin
-          outcome = pslverr === 1'b1 ? APB_REFUSED : APB_DONE;
-          data    = prdata;
-          break;
-        end
-      end
-    end
-
-    psel    <= 1'b0;
-    penable <= 1'b0;
+    apb_wait(apb_post(write, address, value), data, outcome);
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] value);
+    check_write(apb_post(1'b1, address, value));
+  endtask
+
+  task automatic check_write(int ticket);
     logic [31:0]   data;
     apb_outcome_t  outcome;
-    apb_access(1'b1, address, value, data, outcome);
+    apb_wait(ticket, data, outcome);
     if (outcome != APB_DONE) begin
-      fail($sformatf("write of 0x%08h to %s ended %s (%s)", value, register_name(address),
+      fail($sformatf("write to %s ended %s (%s)", register_name(apb_addresses[ticket - 1]),
                      outcome.name(), step));
     end
   endtask
@@ -738,25 +834,25 @@ module sft_tb;
 
   // Reset asserted halfway through the setup phase of the next access, so
   // that the request cannot reach the fit domain before the reset does
-  task automatic reset_in_setup(bit fit_domain, bit apb_domain);
-    @(posedge psel);
+  task automatic reset_in_setup(int setups, bit fit_domain, bit apb_domain);
+    wait (apb_setups != setups);
     #(PCLK_PERIOD_NS / 2.0);
     pulse_resets(fit_domain, apb_domain);
   endtask
 
   // Access phase held open while presetn is low
   task automatic offer_access_in_reset();
+    logic [31:0]   data;
+    apb_outcome_t  outcome;
+    #(PCLK_PERIOD_NS);
+    apb_wait(apb_post(1'b1, REG_CTRL, 32'h1, 1'b1), data, outcome);
+  endtask
+
+  // The next transfer starts in the first cycle after the presetn release
+  // has passed the two-stage synchronizer
+  task automatic wait_apb_release();
     @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= 1'b1;
-    paddr   <= REG_CTRL;
-    pwdata  <= 32'h1;
-    @(posedge pclk);
-    penable <= 1'b1;
-    repeat (5) @(posedge pclk);
-    psel    <= 1'b0;
-    penable <= 1'b0;
+    #(PCLK_PERIOD_NS / 2.0);
   endtask
 
   task automatic power_on_reset();
@@ -764,10 +860,10 @@ module sft_tb;
     armed   = 1'b1;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    #(RESET_NS + 1.3);
+    #(RESET_NS);
     rst_n   = 1'b1;
     presetn = 1'b1;
-    @(posedge pclk);
+    wait_apb_release();
   endtask
 
   task automatic wait_fit_ready(string when);
@@ -823,17 +919,20 @@ module sft_tb;
 
   task automatic set_run(bit value);
     write_register(REG_CTRL, {31'h0, value});
-    run_set = value;
   endtask
 
   task automatic load_template(int slot);
     logic [63:0]  word;
+    int           tickets [3];
     write_register(REG_TPL_ADDR, TPL_ALL);
     for (int address = 0; address < 256; address++) begin
-      word = template_mem[slot * 256 + address][63:0];
-      write_register(REG_TPL_DATA0, word[31:0]);
-      write_register(REG_TPL_DATA1, word[63:32]);
-      write_register(REG_TPL_CMD, CMD_WRITE | CMD_NEXT);
+      word    = template_mem[slot * 256 + address][63:0];
+      tickets[0] = apb_post(1'b1, REG_TPL_DATA0, word[31:0]);
+      tickets[1] = apb_post(1'b1, REG_TPL_DATA1, word[63:32]);
+      tickets[2] = apb_post(1'b1, REG_TPL_CMD, CMD_WRITE | CMD_NEXT);
+      foreach (tickets[index]) begin
+        check_write(tickets[index]);
+      end
     end
     read_expect(REG_TPL_ADDR, TPL_ALL, TPL_ADDR_MASK, "after 256 writes with next");
   endtask
@@ -886,7 +985,7 @@ module sft_tb;
     while (span_ordinal < ordinal || (span_ordinal == ordinal && span_taken < beats)) begin
       @(posedge clk);
       waited++;
-      if (waited > 200000) begin
+      if (waited > 20000) begin
         fail($sformatf("beat %0d of queued plane %0d not taken after %0d cycles", beats, ordinal, waited));
         return;
       end
@@ -897,7 +996,7 @@ module sft_tb;
     int  waited;
     int  limit;
     waited = 0;
-    limit  = 20000 + 6000 * (source_planes.size() + expected_planes.size());
+    limit  = 5000 + 3000 * (source_planes.size() + expected_planes.size());
     while (!source_done() || expected_planes.size() != 0) begin
       @(posedge clk);
       waited++;
@@ -936,7 +1035,9 @@ module sft_tb;
   // ==========================================================================
 
   task automatic run_case(string name, sink_mode_t mode, int gaps);
-    load_case(name);
+    if (case_count == 0) begin
+      load_case(name);
+    end
     bring_up(0);
     step        = {"planes of case ", name};
     sink_mode   = mode;
@@ -956,20 +1057,27 @@ module sft_tb;
     longint  rate;
     int      planes;
 
+    load_case("workload");
+    if (case_plane_count[0] < 3) begin
+      fail($sformatf("case workload needs three planes or more, it has %0d", case_plane_count[0]));
+      return;
+    end
     run_case("workload", SINK_READY, 0);
     planes = plane_done_cycle.size();
-    if (planes < 3) begin
-      fail($sformatf("workload needs three planes or more, %0d were sent", planes));
+    if (planes != case_plane_count[0]) begin
+      fail($sformatf("workload completed %0d of %0d planes, no figure", planes, case_plane_count[0]));
       return;
     end
 
     // Whole planes after the first two
     windows = 0;
     for (int plane = 2; plane < planes; plane++) begin
-      windows += plane_done_windows[plane];
+      windows += longint'(plane_done_windows[plane]);
     end
     cycles = plane_done_cycle[planes - 1] - plane_done_cycle[1];
-    rate   = (1000 * windows) / cycles;
+    // Plane ends are seen one cycle apart at most from the fit periods that
+    // they close, so the figure is rounded to the nearest whole fit
+    rate   = (1000 * windows + cycles / 2) / cycles;
     $display("workload: %0d windows in %0d cycles over %0d planes", windows, cycles, planes - 2);
     $display("FIGURE fits_per_kcycle %0d", rate);
     if (rate < 500) begin
@@ -981,20 +1089,21 @@ module sft_tb;
   // Beats offered from the first cycle
   // --------------------------------------------------------------------------
 
-  task automatic run_burst();
-    longint  run_cycle;
+  // Two synchronizer stages for run, with margin for the block's own stages
+  localparam longint  FIRST_BEAT_CYCLES = 32;
 
+  task automatic run_burst();
     load_case("burst");
     void'(queue_case(0));
     bring_up(0);
     step = "planes of case burst";
     set_run(1'b1);
-    run_cycle = cycle;
-    while (first_beat_cycle < 0 && cycle < run_cycle + 64) begin
+    while (first_beat_cycle < 0 && cycle < run_set_cycle + 64) begin
       @(posedge clk);
     end
-    if (first_beat_cycle < 0 || first_beat_cycle - run_cycle > 32) begin
-      fail($sformatf("first beat taken %0d cycles after run was set", first_beat_cycle - run_cycle));
+    $display("first beat taken %0d cycles after the write that sets run", first_beat_cycle - run_set_cycle);
+    if (first_beat_cycle < 0 || first_beat_cycle - run_set_cycle > FIRST_BEAT_CYCLES) begin
+      fail($sformatf("no beat taken within %0d cycles after run was set", FIRST_BEAT_CYCLES));
     end
     finish_case(0);
   endtask
@@ -1078,8 +1187,14 @@ module sft_tb;
     int           last;
     int           ordinal;
     int           planes_before;
+    int           tickets [2];
+    apb_outcome_t outcome;
 
     load_case("basic");
+    if (case_plane_count[0] < 3) begin
+      fail("case basic needs three planes for the register run");
+      return;
+    end
     power_on_reset();
 
     step = "register resets";
@@ -1183,8 +1298,14 @@ module sft_tb;
     step = "refusals while running";
     configure(0);
     ordinal = queue_case(0);
-    set_run(1'b1);
-    write_refused(REG_THRESHOLD, 32'h0000_0BAD, "in the first access after run is set");
+    tickets[0] = apb_post(1'b1, REG_CTRL, 32'h1);
+    tickets[1] = apb_post(1'b1, REG_THRESHOLD, 32'h0000_0BAD);
+    check_write(tickets[0]);
+    apb_wait(tickets[1], value, outcome);
+    if (outcome != APB_REFUSED) begin
+      fail($sformatf("write to THRESHOLD in the first access after run is set ended %s, not with pslverr",
+                     outcome.name()));
+    end
     read_expect(REG_THRESHOLD, {16'h0, case_threshold[0]}, '1, "after a refused write");
     write_refused(REG_TPL_CMD, CMD_READ, "while run is set");
     write_refused(REG_GAIN, 32'h0000_0101, "while run is set");
@@ -1201,11 +1322,7 @@ module sft_tb;
     end
 
     // Plane paused with run cleared, then results held
-    last = case_plane_count[0] - 1;
-    if (last < 2) begin
-      fail("case basic needs three planes for the run-control part");
-      return;
-    end
+    last      = case_plane_count[0] - 1;
     step      = "refusals while active";
     hold_span = ordinal + last - 1;
     hold_beat = 100;
@@ -1236,6 +1353,7 @@ module sft_tb;
 
   task automatic run_reset_clk();
     int  ordinal;
+    int  setups;
 
     load_case("random");
     if (case_plane_count[0] < 6) begin
@@ -1253,10 +1371,11 @@ module sft_tb;
     $display("rst_n with %0d planes awaiting results", expected_planes.size());
 
     // Counter read waiting on the fit domain
-    step = "rst_n during a counter read";
+    step   = "rst_n during a counter read";
+    setups = apb_setups;
     fork
       read_refused(REG_PLANES, "waiting when rst_n is asserted");
-      reset_in_setup(1'b1, 1'b0);
+      reset_in_setup(setups, 1'b1, 1'b0);
     join
     step = "first access after rst_n";
     read_expect(REG_CTRL, 32'h1, CTRL_MASK, "in the first cycle after rst_n");
@@ -1273,10 +1392,11 @@ module sft_tb;
     set_run(1'b0);
     wait_status(1'b0, 1'b1, 20, "after run is cleared");
     write_register(REG_TPL_ADDR, {21'h0, 3'd2, 8'd9});
-    step = "rst_n during a template read";
+    step   = "rst_n during a template read";
+    setups = apb_setups;
     fork
       write_refused(REG_TPL_CMD, CMD_READ, "waiting when rst_n is asserted");
-      reset_in_setup(1'b1, 1'b0);
+      reset_in_setup(setups, 1'b1, 1'b0);
     join
     step = "first access after the second rst_n";
     read_expect(REG_TPL_ADDR, {21'h0, 3'd2, 8'd9}, TPL_ADDR_MASK, "in the first cycle after rst_n");
@@ -1316,8 +1436,7 @@ module sft_tb;
       offer_access_in_reset();
     join
 
-    // First access once the release has passed the synchronizer
-    @(posedge pclk);
+    wait_apb_release();
     step = "first access after presetn";
     check_register_resets("after presetn");
 
@@ -1352,12 +1471,15 @@ module sft_tb;
     logic [63:0]   sentinel;
     logic [31:0]   data;
     apb_outcome_t  outcome;
-    real           access_end;
-    real           reset_start;
+    real           access_end  = 0.0;
+    real           reset_start = 0.0;
     bit            fit_domain;
     bit            apb_domain;
     int            copy;
     int            address;
+    int            setups;
+    int            ticket;
+    int            tickets [3];
 
     fit_domain = kind != 1;
     apb_domain = kind != 0;
@@ -1366,16 +1488,21 @@ module sft_tb;
     word       = template_mem[address][63:0];
     sentinel   = ~word;
 
-    write_register(REG_TPL_ADDR, {21'h0, 3'(copy), 8'(address)});
-    write_register(REG_TPL_DATA0, sentinel[31:0]);
-    write_register(REG_TPL_DATA1, sentinel[63:32]);
+    tickets[0] = apb_post(1'b1, REG_TPL_ADDR, {21'h0, 3'(copy), 8'(address)});
+    tickets[1] = apb_post(1'b1, REG_TPL_DATA0, sentinel[31:0]);
+    tickets[2] = apb_post(1'b1, REG_TPL_DATA1, sentinel[63:32]);
+    foreach (tickets[index]) begin
+      check_write(tickets[index]);
+    end
+    setups = apb_setups;
+    ticket = apb_post(1'b1, REG_TPL_CMD, CMD_READ);
     fork
       begin
-        apb_access(1'b1, REG_TPL_CMD, CMD_READ, data, outcome);
-        access_end = $realtime;
+        apb_wait(ticket, data, outcome);
+        access_end = apb_end_times[ticket - 1];
       end
       begin
-        @(posedge psel);
+        wait (apb_setups != setups);
         #(offset);
         reset_start = $realtime;
         pulse_resets(fit_domain, apb_domain);
@@ -1392,7 +1519,7 @@ module sft_tb;
     end
 
     if (apb_domain) begin
-      @(posedge pclk);
+      wait_apb_release();
     end
     wait_fit_ready("after a reset in a template read");
 
@@ -1407,17 +1534,27 @@ module sft_tb;
       write_register(REG_TPL_ADDR, {21'h0, 3'(copy), 8'(address)});
     end
 
-    // Next access
-    write_register(REG_TPL_CMD, CMD_READ);
-    read_expect(REG_TPL_DATA0, word[31:0],  '1, "in the access after a reset");
-    read_expect(REG_TPL_DATA1, word[63:32], '1, "in the access after a reset");
+    // Next access, with the data read back to back
+    tickets[0] = apb_post(1'b1, REG_TPL_CMD, CMD_READ);
+    tickets[1] = apb_post(1'b0, REG_TPL_DATA0, '0);
+    tickets[2] = apb_post(1'b0, REG_TPL_DATA1, '0);
+    check_write(tickets[0]);
+    for (int index = 1; index < 3; index++) begin
+      apb_wait(tickets[index], data, outcome);
+      if (outcome != APB_DONE || data !== (index == 1 ? word[31:0] : word[63:32])) begin
+        fail($sformatf("%s reads 0x%08h (%s) in the access after a reset, expected 0x%08h",
+                       register_name(apb_addresses[tickets[index] - 1]), data, outcome.name(),
+                       index == 1 ? word[31:0] : word[63:32]));
+      end
+    end
   endtask
 
   task automatic run_reset_both();
-    logic [31:0]  data;
-    real          start;
-    real          length;
-    int           iteration;
+    logic [31:0]   data;
+    apb_outcome_t  outcome;
+    real           length;
+    int            iteration;
+    int            ticket;
 
     load_case("basic");
 
@@ -1426,24 +1563,11 @@ module sft_tb;
     rst_n         = 1'b1;
     presetn       = 1'b1;
     random_inputs = 1'b1;
-    for (int index = 0; index < 40; index++) begin
-      @(posedge pclk);
-      psel    <= 1'($urandom);
-      penable <= 1'($urandom);
-      pwrite  <= 1'($urandom);
-      paddr   <= 12'($urandom_range(11) * 4);
-      pwdata  <= $urandom;
-      scan_en <= index < 20;
-      scan_in <= 13'($urandom);
-    end
-    @(posedge pclk);
-    psel    <= 1'b0;
-    penable <= 1'b0;
-    scan_en <= 1'b0;
-    scan_in <= '0;
-    @(posedge clk);
+    apb_random    = 1'b1;
+    #(40 * PCLK_PERIOD_NS);
     random_inputs = 1'b0;
-    sink_mode     = SINK_READY;
+    apb_random    = 1'b0;
+    #(2 * PCLK_PERIOD_NS);
 
     step  = "both resets";
     armed = 1'b1;
@@ -1451,7 +1575,7 @@ module sft_tb;
       pulse_resets(1'b1, 1'b1);
       offer_access_in_reset();
     join
-    @(posedge pclk);
+    wait_apb_release();
     check_register_resets("after both resets");
     wait_fit_ready("after both resets");
     wait_status(1'b0, 1'b1, 4, "after both resets");
@@ -1462,13 +1586,9 @@ module sft_tb;
     // Length of one template read, with the return of the handshake
     step = "template read timing";
     write_register(REG_TPL_ADDR, 32'h0);
-    fork
-      read_register_timed(start);
-      begin
-        write_register(REG_TPL_CMD, CMD_READ);
-        length = $realtime - start + 3.0 * PCLK_PERIOD_NS;
-      end
-    join
+    ticket = apb_post(1'b1, REG_TPL_CMD, CMD_READ);
+    apb_wait(ticket, data, outcome);
+    length = apb_end_times[ticket - 1] - apb_setup_time + 3.0 * PCLK_PERIOD_NS;
     $display("template read handshake: %0.3f ns swept in steps of %0.4f ns", length, clk_period_ns);
 
     // Sweep of the reset start, rst_n, presetn, then both
@@ -1487,11 +1607,6 @@ module sft_tb;
     void'(queue_case(0));
     set_run(1'b1);
     finish_case(0);
-  endtask
-
-  task automatic read_register_timed(output real start);
-    @(posedge psel);
-    start = $realtime;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1572,11 +1687,15 @@ module sft_tb;
     finish_bench();
   end
 
+  // Limits near twice the simulated length of a passing run
   initial begin : watchdog
     real  limit_ns;
-    limit_ns = 500_000.0;
+    limit_ns = 80_000.0;
+    if ($test$plusargs("test=run_toggle")) begin
+      limit_ns = 150_000.0;
+    end
     if ($test$plusargs("test=reset_both")) begin
-      limit_ns = 1_000_000.0;
+      limit_ns = 300_000.0;
     end
     #(limit_ns);
     fail($sformatf("watchdog expired after %0.0f ns in step '%s'", limit_ns, step));

@@ -58,9 +58,9 @@ package sft_tb_pkg;
   // Accesses that the register file must end in the first access cycle
   function automatic bit answers_at_once(logic write, logic [11:0] address);
     case (address)
-      REG_TPL_CMD:                              return !write;
+      REG_TPL_CMD:                               return !write;
       REG_PLANES, REG_WINDOWS, REG_FRAME_ERRORS: return 1'b0;
-      default:                                  return 1'b1;
+      default:                                   return 1'b1;
     endcase
   endfunction
 
