@@ -93,8 +93,9 @@ stages before it reaches the spine units and the tiles, so every unit leaves
 reset in the same cycle. All other registers have synchronous resets.
 
 While a domain is in reset, none of its ports accepts a transfer.
-``strip_ready`` and ``res_valid`` are low while the ``clk`` domain is in reset,
-and ``pready`` is low while the ``pclk`` domain is in reset.
+``strip_ready`` and ``res_valid`` are low from the third ``clk`` edge after
+``rst_n`` falls until the domain leaves reset, and ``pready`` is low from the
+first ``pclk`` edge after ``presetn`` falls.
 
 Each reset is synchronized into the other domain as a status bit, which takes
 two cycles of the receiving clock. A reset of one domain alone keeps every
@@ -184,8 +185,9 @@ returns zero.
 6.2 Register map
 ----------------
 
-The registers are listed below. Addresses are byte addresses, and bits
-12 and above of a 32-bit word that are not listed read 0 and ignore writes.
+The registers are listed below. Addresses are byte addresses, and every
+bit that is not listed reads 0 and ignores writes. An address whose two low
+bits are not zero is not in the map.
 
 =======  ============  ====  ==================================================================
 Offset   Name          Type  Fields
@@ -224,7 +226,8 @@ set is refused.
 
 CTRL, STATUS and the configuration registers are read locally at any time.
 
-TPL_CMD, PLANES, WINDOWS and FRAME_ERRORS need the ``clk`` domain. An access
+A write to TPL_CMD and a read of PLANES, WINDOWS or FRAME_ERRORS need the
+``clk`` domain. An access
 to them is carried as a request on a four-phase handshake: the ``pclk`` side
 raises the request with the operation, the ``clk`` side performs it and raises
 the acknowledge with any read data, the ``pclk`` side ends the transfer and
