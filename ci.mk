@@ -63,7 +63,7 @@ floorplan-check-faults: $(TOP)/detail_place.odb
 	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_faults/check.log || { echo "missed fault: $$item"; exit 1; }; \
 	done
 
-ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-floorplan-check
+ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check
 
 ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
 

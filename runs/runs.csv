@@ -15,3 +15,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 014_top_tile_views,aa906c8,detail_place,44.9,0.0,-5.2,13,,3975
 015_tile_route,aa906c8,final,29.7,0.0,5.5,0,0,3617
 016_tile_signoff,e4b3706,signoff,33.5,0.0,4.5,0,0,3617
+019_top_flat_timing,0c1edbf,flat_timing,29.7,0.0,7.9,,,
