@@ -40,12 +40,19 @@ module sft_peak_scan
   output logic                scan_idle
 );
 
-  // Assertions are armed by the first reset, because a random start state
-  // holds no invariant until then
-  bit checks_armed = 1'b0;
+  // Assertions are armed once the unit has been held in reset for four
+  // edges, because a random start state holds no invariant until then and
+  // the reset stages can themselves start in either state
+  int unsigned reset_edges  = 0;
+  bit          checks_armed = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+    end else if (!checks_armed) begin
+      reset_edges <= 0;
+    end
+    if (!rst_n && reset_edges >= 3) begin
       checks_armed <= 1'b1;
     end
   end

@@ -63,16 +63,17 @@ module sft_top
   );
 
   // Every tile registers rst_n once more at its port, so the spine units
-  // take one stage more and leave reset in the same cycle as the tiles.
-  // The release is the tested branch, so that an unknown synchronizer output
-  // at power-up holds both stages in reset in a four-state simulation.
-  always_ff @(posedge clk) begin
-    if (clk_rst_sync_n) begin
-      tile_rst_n  <= 1'b1;
-      spine_rst_n <= tile_rst_n;
-    end else begin
+  // take one stage more and leave reset in the same cycle as the tiles. Both
+  // stages are cleared with the synchronizer, because a stage that started
+  // high could otherwise release the units for a cycle before the reset had
+  // passed it. Like the synchronizer flops, they are not scanned.
+  always_ff @(posedge clk or negedge clk_rst_sync_n) begin
+    if (!clk_rst_sync_n) begin
       tile_rst_n  <= 1'b0;
       spine_rst_n <= 1'b0;
+    end else begin
+      tile_rst_n  <= 1'b1;
+      spine_rst_n <= tile_rst_n;
     end
   end
 
