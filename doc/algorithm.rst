@@ -79,12 +79,12 @@ Both offsets lie from 0 to 7.
 Each copy of the table has 256 words of 64 bits. A word gives four strips of
 one half of the profile.
 
-===========  ==============================================
-Bits         Field
-===========  ==============================================
-16q+7:16q    profile ``P`` of strip ``q``, unsigned, in 1/256
-16q+15:16q+8 derivative ``D`` of strip ``q``, signed
-===========  ==============================================
+============  =================================================
+Bits          Field
+============  =================================================
+16q+7:16q     profile ``P`` of strip ``q``, unsigned, in 1/256
+16q+15:16q+8  derivative ``D`` of strip ``q``, signed
+============  =================================================
 
 The word address is ``{angle[2:0], sub[3:0], half}``. The angle bin is bits
 10 to 8 of ``p1``, the first seed's plane strip. ``sub`` is the sub-strip
@@ -100,13 +100,13 @@ from the shower's strip (-3 to 0), and half 1 those at ``r = q + 1`` (1 to 4).
 
 A window has one shower (A) or two (A and B). Each shower has:
 
-=========  ==========  ================================================
-Name       Width       Meaning
-=========  ==========  ================================================
-``pos``    7, unsigned position in 1/16 strip from window strip 0
-``amp``    16, unsigned amplitude
-``pred``   8 x 16      the shower's last prediction for each window strip
-=========  ==========  ================================================
+=========  ============  ===================================================
+Name       Width         Meaning
+=========  ============  ===================================================
+``pos``    7, unsigned   position in 1/16 strip from window strip 0
+``amp``    16, unsigned  amplitude
+``pred``   8 x 16        the shower's last prediction for each window strip
+=========  ============  ===================================================
 
 The shower's strip is ``cell = pos >> 4`` and its sub-strip position is
 ``sub = pos & 15``. At the start, ``pos = 16 * off + 8`` (the centre of the

@@ -31,8 +31,8 @@ R1    Contexts loaded together finish together, so a       high      The result 
 R2    A position step that scales with the amplitude       high      The position step is also multiplied by a              model test of convergence from 100 to
       overshoots for large showers and barely moves for              reciprocal of the amplitude from an 8-entry table.     30,000 counts, run ``basic``
       small ones.
-R3    Rounding every product and partial sum makes the     medium    Products and sums are exact, and each step is          model test of lane independence, make
-      result depend on ``LANES``.                                    rounded and limited once after its gain multiply.      target for the RTL at two lanes
+R3    Rounding every product and partial sum makes the     medium    Products and sums are exact, and each step is          ``make sim-lanes2`` (every run at two
+      result depend on ``LANES``.                                    rounded and limited once after its gain multiply.      lanes), model test of lane independence
 R4    A credit returned when a window moves from the       medium    One credit is returned per window, when its fit ends   dispatcher assertion on ten windows a
       buffer into a context lets the dispatcher overfill             and its context is released.                           tile, run ``burst``
       a tile.
@@ -51,18 +51,18 @@ R8    A plane without seeds, or with windows returned      high      A bank clos
       before its count, never closed its bank.                       the returns, checked in every cycle.
 R9    A run bit toggled within a drain gave a              medium    Configuration writes are accepted only while stopped   run ``run_toggle``
       configuration that depended on APB timing.                     and idle, and one copy is taken per run.
-R10   Gated registers saw no edge during reset and kept    medium    The clock-gate wrapper opens the gate during reset.    four-state simulation after reset,
-      stale state.                                                                                                          gate-level runs from random starts
-R11   A clock trunk tapping each tile row in turn put      high      One trunk to mid-height, then equal arms to all        top clock-tree report (next stage of
-      the north row 130 ps after the south row.                      eight tile clock pins, within 10 ps.                   work)
-R12   500 ps at the top plus 350 ps in a tile exceeds      medium    Planned 280 ps in the tile and 280 ps to the tile      insertion script (next stage of work)
-      the block's 595 ps insertion limit.                            pins.
-R13   The spine width left out the strip buffers.          medium    The buffers face each other across a 45 um central     top floorplan script and picture
+R10   Gated registers saw no edge during reset and kept    medium    The clock-gate wrapper opens the gate during reset.    four-state check ``make sim-xcheck``,
+      stale state.                                                                                                          gate-level runs of the tile's sign-off
+R11   A clock trunk tapping each tile row in turn put      high      One trunk to mid-height, then equal arms to all        flat timing, run 019: the eight tile
+      the north row 130 ps after the south row.                      eight tile clock pins, within 10 ps.                   clock pins within 4.7 ps at SS
+R12   500 ps at the top plus 350 ps in a tile exceeds      medium    Planned 280 ps in the tile and 280 ps to the tile      flat timing, run 019: 543 ps at the
+      the block's 595 ps insertion limit.                            pins.                                                  latest register
+R13   The spine width left out the strip buffers.          medium    The buffers face each other across a 45 um central     floorplan check in ``make ci``, run 014
                                                                      band, and the spine is 82 um wide.
-R14   Feeding the tile's IR run along whole straps hid     medium    The tile's drop is computed with feeds at the top's    IR runs of both levels (next stage of
-      the drop between the top's strap crossings.                    M6 crossings, at no less than the assumed power.       work)
-R15   A core sized for 10% growth misses 58% on the        medium    The core is sized for 20% growth, and utilization is   utilization check on the routed tile
-      routed tile.                                                   measured on the routed tile.                           (next stage of work)
+R14   Feeding the tile's IR run along whole straps hid     medium    The tile's drop is computed with feeds at the top's    tile sign-off, run 016: 0.58%; the
+      the drop between the top's strap crossings.                    M6 crossings, at no less than the assumed power.       block's drop in the next stage of work
+R15   A core sized for 10% growth misses 58% on the        medium    The core is sized for 20% growth, and utilization is   routed tile, run 016: 59.1%, held by
+      routed tile.                                                   measured on the routed tile.                           the floorplan check in ``make ci``
 ====  ===================================================  ========  =====================================================  ==========================================
 
 3. Second review
@@ -82,11 +82,11 @@ S2    Strips were not defined as signed, so a noise        high      Strips are 
 S3    A configuration write in the first APB access        medium    Configuration writes also need the register file's     run ``apb``
       after run is set passed the status check and was               own run bit at 0.
       silently ignored by the run.
-S4    At two lanes an empty plane could be sent before     medium    Banks are sent strictly in plane order.                run ``lanes`` at two lanes
+S4    At two lanes an empty plane could be sent before     medium    Banks are sent strictly in plane order.                run ``lanes`` in ``make sim-lanes2``
       the dense plane that preceded it.
 S5    After ``rst_n`` alone in mid-plane, the tail of      high      When run is set as the ``clk`` reset ends, beats are   run ``reset_clk``, run ``framing``
       the plane was fitted as a new plane, 800 strips                dropped up to and including the next ``strip_last``.
       too low.
-S6    Both strip buffers were oriented with their pins     medium    The west strip buffer is placed MY and the east one    top floorplan script and check
+S6    Both strip buffers were oriented with their pins     medium    The west strip buffer is placed MY and the east one    floorplan check in ``make ci``
       away from the peak finder.                                     R0, so both pin edges face it.
 ====  ===================================================  ========  =====================================================  ==========================================

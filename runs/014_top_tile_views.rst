@@ -34,14 +34,14 @@ fanout by its slew, capacitance and fanout limits.
 
 The table gives placed timing with ideal clocks and estimated wires.
 
-===============================  ===========  ==========  =========
-Run                              Setup WNS    Setup TNS   Hold WNS
-===============================  ===========  ==========  =========
-013, stand-in tile views (SS)    +67.3 ps     0           -6.6 ps
-014 first try, scan_en free (SS) -526.9 ps    -3,626 ps   -5.2 ps
-014, case analysis kept (SS)     +44.9 ps     0           -5.2 ps
-014, case analysis kept (FF)     +269.9 ps    0           -6.1 ps
-===============================  ===========  ==========  =========
+==================================  ===========  ==========  =========
+Run                                 Setup WNS    Setup TNS   Hold WNS
+==================================  ===========  ==========  =========
+013, stand-in tile views (SS)       +67.3 ps     0           -6.6 ps
+014 first try, scan_en free (SS)    -526.9 ps    -3,626 ps   -5.2 ps
+014, case analysis kept (SS)        +44.9 ps     0           -5.2 ps
+014, case analysis kept (FF)        +269.9 ps    0           -6.1 ps
+==================================  ===========  ==========  =========
 
 The floorplan check passed all six items (pin sides, macro orientation,
 channels of at most 10.8 um, keep-out, scan flops, layers), and it failed
