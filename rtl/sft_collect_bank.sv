@@ -18,9 +18,10 @@ module sft_collect_bank
   output logic [BANK_DEPTH-1:0]            held
 );
 
-  // Assertions are armed once the unit has been held in reset for four
-  // edges, because a random start state holds no invariant until then and
-  // the reset stages can themselves start in either state
+  // Assertions are armed once the unit has been held in reset for eight
+  // edges. A random start state holds no invariant until then, and the
+  // synchronizers can start in a state that gives a reset of a few edges,
+  // shorter than the minimum reset and not a reset of the design.
   int unsigned reset_edges  = 0;
   bit          checks_armed = 1'b0;
 
@@ -30,7 +31,7 @@ module sft_collect_bank
     end else if (!checks_armed) begin
       reset_edges <= 0;
     end
-    if (!rst_n && reset_edges >= 3) begin
+    if (!rst_n && reset_edges >= 7) begin
       checks_armed <= 1'b1;
     end
   end
