@@ -211,18 +211,58 @@ Run              Simulated cycles  Wall time
 ===============  ================  =========
 
 The workload run reads 500 fits per 1,000 cycles (2,560 windows in 5,120
-cycles over ten planes). The figure has no margin. A power-on reset 1.3 ns
-longer gave 5,119 cycles, and one cycle more than 5,120 would read 499 and
-fail. In run ``burst`` beat 0 is taken four cycles after the write that sets
+cycles over ten planes). The plane ends that bound the window can fall one
+cycle either side of the fit periods they close (a power-on reset 1.3 ns
+longer gave 5,119 cycles), so the figure is rounded to the nearest whole
+fit. In run ``burst`` beat 0 is taken four cycles after the write that sets
 run. The reset sweep of run ``reset_both`` covers an 80 ns template read
 handshake with 270 resets. All runs pass in the four-state simulator as well.
 
 The twelve runs together reach 99.4% of the RTL's lines and 99.5% of its
-branches in Verilator's line coverage. Built with ``SFT_LANES`` at 2, runs
-``basic``, ``lanes`` and ``framing`` pass with the same case files, and
-``workload`` reads 250, as the ypsilanti-SFT Fit Algorithm Specification,
-section 7, gives for two lanes.
+branches in Verilator's line coverage. Built with ``SFT_LANES`` at 2
+(``make sim-lanes2``), every run but ``workload`` passes with the same case
+files, and ``workload`` reads 250, as the ypsilanti-SFT Fit Algorithm
+Specification, section 7, gives for two lanes.
 
 Every check was seen to fail once, on a behavioural model of the block with
 faults switched in and on test cases with corrupted files. The bench does not
 exercise shift mode or the scan chains.
+
+8. Own checks
+=============
+
+The sign-off command runs this testbench on the RTL and on the netlists,
+with coverage and mutants. The checks below are the project's own, for
+what the command does not cover. Each was seen to fail once on a bad input.
+
+=============================  ==========================  ===================================================
+Check                          Target                      Seen to fail on
+=============================  ==========================  ===================================================
+four-state check after reset   ``make sim-xcheck``         the collector before ``res_last`` had a reset
+RTL at two lanes               ``make sim-lanes2``         (the same runs as above)
+tile scan shift                ``make tile-scan-sim``      a flop fed from its own output
+block scan shift               ``make top-scan-sim``       the first flop of chain 12 fed from its own output
+RTL against the placed tile    ``make tile-equiv-rtl``     a netlist with one gate changed
+floorplan and scan targets     ``make ci``                 turned strip buffers, a cell in the keep-out, a
+                                                           result pin on the south edge
+tile views against extraction  ``make tile-views-check``   one view table shifted by 10 ps
+flat timing of the block       ``make top-flat-timing``    a period of 850 ps, a slow arm to one tile
+=============================  ==========================  ===================================================
+
+9. Known weaknesses
+===================
+
+The following are known and not yet answered by a test.
+
+* The last mutant draw left two survivors, which the bars allow: the first
+  stage of the ``pclk`` reset synchronizer without its reset (a release one
+  cycle early is not observed), and a template SRAM's chip enable stuck at 1
+  (an idle read that nothing uses).
+* Shift mode, ``test_mode`` and the scan chains are exercised only by the
+  scan shift simulations, not by this testbench.
+* A run pulse shorter than the synchronizer, unaligned addresses and the
+  wrap of the plane sequence number and the counters are not tested.
+* The template loop closes in 17 cycles at two lanes, against 16 at four
+  lanes. The limit of 16 cycles holds for the planned four lanes, and the
+  tile's assertion checks the loop against each context's own return
+  interval, which is 32 cycles at two lanes.
