@@ -295,6 +295,7 @@ tile-final-faults: $(TILE)/route.odb
 
 include ci.mk
 include ci_checks.mk
+include release.mk
 
 # ==============================================================================
 # Help
