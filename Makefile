@@ -54,7 +54,7 @@ FORCE:
 # ==============================================================================
 
 TILE         := $(BUILD)/sft_tile
-TILE_RTL     := rtl/sft_pkg.sv rtl/sft_clock_gate.sv \
+TILE_RTL     := rtl/sft_pkg.sv rtl/sft_clock_gate.sv rtl/sft_check_arm.sv \
                 $(filter-out rtl/sft_tile.sv,$(sort $(wildcard rtl/sft_tile_*.sv))) rtl/sft_tile.sv
 TILE_SDC     := constraints/sft_tile.func.sdc
 TILE_CONFIG  := flow/tile/config.tcl

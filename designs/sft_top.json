@@ -3,6 +3,7 @@
   "files": [
     "rtl/sft_pkg.sv",
     "rtl/sft_clock_gate.sv",
+    "rtl/sft_check_arm.sv",
     "rtl/sft_tile_fifo.sv",
     "rtl/sft_tile_context.sv",
     "rtl/sft_tile_lanes.sv",

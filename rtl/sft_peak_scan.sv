@@ -40,23 +40,14 @@ module sft_peak_scan
   output logic                scan_idle
 );
 
-  // Assertions are armed once the unit has been held in reset for eight
-  // edges. A random start state holds no invariant until then, and the
-  // synchronizers can start in a state that gives a reset of a few edges,
-  // shorter than the minimum reset and not a reset of the design.
-  int unsigned reset_edges  = 0;
-  bit          checks_armed = 1'b0;
+  // Assertions armed after a held reset
+  logic checks_armed;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_edges <= reset_edges + 1;
-    end else if (!checks_armed) begin
-      reset_edges <= 0;
-    end
-    if (!rst_n && reset_edges >= 7) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  sft_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   localparam int BEAT_STRIPS = STRIPS / BEATS;
   localparam int PAIR_REACH  = 4;
