@@ -13,3 +13,18 @@ sft_tile,setup_slack_ns,0.03346
 sft_tile,synth_cells,16441
 sft_tile,timed_endpoints,22096
 sft_tile,wire_length_um,97504.7
+sft_top,bench_cycles,36415
+sft_top,bench_fits_per_kcycle,500
+sft_top,cell_area_um2,4190.28
+sft_top,core_area_um2,96821.5
+sft_top,die_area_um2,96992.2
+sft_top,excepted_endpoints,3356
+sft_top,exceptions,15
+sft_top,hold_slack_ns,0.006607
+sft_top,max_delays_ns,10.8889
+sft_top,period_ns,0.8889
+sft_top,power_mw,85.8405
+sft_top,setup_slack_ns,0.058171
+sft_top,synth_cells,18526
+sft_top,timed_endpoints,21204
+sft_top,wire_length_um,366427

@@ -2,14 +2,17 @@
 # config.tcl : block layout settings by stage
 # ==============================================================================
 
-set design     sft_top
-set build_dir  $::env(TOP_DIR)
-set sdc_file   $::env(TOP_SDC)
-set test_ports {scan_en test_mode}
+set design      sft_top
+set build_dir   $::env(TOP_DIR)
+set sdc_file    $::env(TOP_SDC)
+set test_ports  {scan_en test_mode}
+set reset_ports {rst_n presetn}
 
-# Abstract of the fit tile: one LEF, and a Liberty view for each corner
-set tile_lef   $::env(TOP_TILE_LEF)
-set tile_libs  $::env(TOP_TILE_LIBS)
+# Abstract of the fit tile: one LEF, a Liberty view for each placement
+# corner, and all three corners for the final timing
+set tile_lef        $::env(TOP_TILE_LEF)
+set tile_libs       $::env(TOP_TILE_LIBS)
+set tile_view_libs  $::env(TOP_TILE_VIEW_LIBS)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -66,6 +69,12 @@ set mesh_spacing    2.0
 set mesh_pitch      [expr {2 * $m6_pitch}]
 set stack_cut_pitch 0.114
 
+# V6 in the stacks takes bar cuts 0.288 um long, which stay 45 nm apart only
+# at a pitch of 0.34 um across. Two columns of them keep the M7 pads at
+# 0.628 um, under the 0.64 um width limit of M7 in the layout rules.
+set stack_bar_pitch {0.34 0.114}
+set stack_columns   2
+
 # ------------------------------------------------------------------------------
 # Placement and routing estimates
 # ------------------------------------------------------------------------------
@@ -78,11 +87,87 @@ set setup_margin      0
 set route_adjustment  0.3
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chain report of the tile, whose four chains each column links in series
+set tile_chains   $::env(TOP_TILE_CHAINS)
+
+# Band height of the chain order, near sqrt(2 A / N) for a quarter of the
+# spine (about 6,000 um2) holding some 850 flops
+set scan_band     3.78
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The trunk and the arms to the tile clock pins are placed by the script, and
+# the tree builder makes the spine's leaf trees under them. The arm nodes
+# stand in the channels, half a channel from the tile clock pins.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12_ASAP7_75t_R
+set clock_buffers      {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set trunk_buffer       BUFx12_ASAP7_75t_R
+set delay_buffer       BUFx2_ASAP7_75t_R
+set sram_buffer        BUFx12_ASAP7_75t_R
+set clock_max_skew     40
+set clock_max_slew     50
+set tile_pin_spread    10
+set insertion_limit    595
+set hold_margin        10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The router keeps off M1 and reaches the cells' M1 pins by V1 alone, as in
+# the tile, because a router wire on M1 widens a pin over its V0.
+set bottom_route_layer M2
+set top_route_layer    $top_routing_layer
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+set view_corners {ss tt ff}
+set fill_cells   {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
 # Tile views
 # ------------------------------------------------------------------------------
 
-proc read_tile_libraries {} {
-  dict for {corner file} $::tile_libs {
-    read_liberty -corner $corner $file
+# Only the views of the corners that the session defined are read
+proc read_tile_libraries {{libs ""}} {
+  if {$libs eq ""} {
+    set libs $::tile_libs
+  }
+  set defined [lmap corner [sta::corners] { $corner name }]
+  dict for {corner file} $libs {
+    if {$corner in $defined} {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan shift hold
+# ------------------------------------------------------------------------------
+
+# Hold is repaired with the test inputs held as in scan shift. Hold does not
+# depend on the period, so the functional clocks serve. The tester drives
+# the resets as data in shift, so their hold and removal checks come back
+# for this pass.
+proc repair_shift_hold {margin report_file} {
+  foreach port $::test_ports {
+    unset_case_analysis [get_ports $port]
+    set_case_analysis 1 [get_ports $port]
+  }
+  unset_path_exceptions -hold -from [get_ports $::reset_ports]
+  repair_timing -hold -hold_margin $margin
+  report_stage $report_file
+  set_false_path -hold -from [get_ports $::reset_ports]
+  foreach port $::test_ports {
+    unset_case_analysis [get_ports $port]
+    set_case_analysis 0 [get_ports $port]
   }
 }

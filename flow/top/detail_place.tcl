@@ -17,6 +17,8 @@ read_constraints $sdc_file
 set_layout_rc $signal_layers $clock_layers
 set_cell_choices
 
+# Every switching port gets its own buffer next to the pin
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -1,11 +1,24 @@
 # ==============================================================================
-# faults.tcl : planted block faults for the placement checks
+# faults.tcl : planted block faults for the flow checks
 # ==============================================================================
 
 source flow/common/setup.tcl
+source flow/common/scan.tcl
 source flow/top/config.tcl
+source flow/top/chains.tcl
 
-open_stage $build_dir/pdn.odb
+set stage [expr {$::env(FAULT) in {domain stage arm} ? "route" : "pdn"}]
+open_stage $build_dir/$stage.odb
+
+# A scan flop of the given clock port
+proc flop_of {clock} {
+  foreach inst [scan_flops] {
+    if {[clock_source [$inst findITerm CLK]] eq $clock} {
+      return $inst
+    }
+  }
+  error "no scan flop on $clock"
+}
 
 set block [ord::get_db_block]
 switch $::env(FAULT) {
@@ -36,9 +49,45 @@ switch $::env(FAULT) {
     $loose setPlacementStatus PLACED
     puts "unfixed [$loose getName]"
   }
+  domain {
+    # A flop of the pclk chain clocked from clk
+    set flop [flop_of pclk]
+    set pin  [$flop findITerm CLK]
+    $pin disconnect
+    $pin connect [[[flop_of clk] findITerm CLK] getNet]
+    puts "moved [$flop getName] to clk"
+  }
+  stage {
+    # The last flop of the pclk chain made the first stage of a synchronizer
+    set net [[$block findBTerm {scan_out[12]}] getNet]
+    while 1 {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {[$driver findITerm SI] ne "NULL"} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set pin [$driver findITerm D]
+    $pin disconnect
+    $pin connect [[[flop_of clk] findITerm QN] getNet]
+    puts "fed [$driver getName] from clk"
+  }
+  arm {
+    # Every arm node but those of one tile pair swapped to the faster SLVT
+    # buffer, which has the same layout, so that one pair arrives late
+    foreach name {clk_arm_east_buffer clk_arm_east_south_buffer clk_arm_east_north_buffer
+                  clk_arm_west_south_buffer} {
+      set node [$block findInst $name]
+      $node setDoNotTouch 0
+      $node swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+      puts "swapped [$node getName]"
+    }
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
 }
 
-write_db $::env(FAULT_DIR)/pdn.odb
+write_db $::env(FAULT_DIR)/$stage.odb

@@ -41,7 +41,7 @@ add_pdn_stripe -grid block -layer M9 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
-add_pdn_connect -grid block -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid block -layers {M6 M9} -cut_pitch $stack_bar_pitch -max_columns $stack_columns
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # ------------------------------------------------------------------------------
