@@ -3,7 +3,7 @@
 # ==============================================================================
 
 SIGNOFF_CI := $(BUILD)/signoff-ci
-CI_GROUPS  ?= lock,design,bench,mutants
+CI_GROUPS  ?= lock,design,bench,coverage,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early \
