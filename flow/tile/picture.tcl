@@ -13,7 +13,10 @@ foreach lef $cell_lefs {
 read_def $::env(PICTURE_DEF)
 
 # M1 and M2 are hidden, so that the cells, pins and M5 straps show
-save_image -resolution 0.05 \
+# The document pictures take a coarser resolution (PICTURE_RESOLUTION, um a
+# pixel) to stay small
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}]
+save_image -resolution $resolution \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Misc/Instances/Names false} \
