@@ -18,3 +18,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 019_top_flat_timing,0c1edbf,flat_timing,29.7,0.0,7.9,,,
 017_top_clock_tree,f4d57dd,final,51.5,0.0,11.4,0,0,4190.3
 020_top_signoff,f4d57dd,signoff,58.2,0.0,6.6,0,0,4190.3
+022_signoff_pass,d780958,signoff,58.2,0.0,6.6,0,0,4190
