@@ -59,8 +59,8 @@ R12   500 ps at the top plus 350 ps in a tile exceeds      medium    Planned 280
       the block's 595 ps insertion limit.                            pins.                                                  latest register
 R13   The spine width left out the strip buffers.          medium    The buffers face each other across a 45 um central     floorplan check in ``make ci``, run 014
                                                                      band, and the spine is 82 um wide.
-R14   Feeding the tile's IR run along whole straps hid     medium    The tile's drop is computed with feeds at the top's    tile sign-off, run 016: 0.58%; the
-      the drop between the top's strap crossings.                    M6 crossings, at no less than the assumed power.       block's drop in the next stage of work
+R14   Feeding the tile's IR run along whole straps hid     medium    The tile's drop is computed with feeds at the top's    run 022: tile 0.70% fed at the M6
+      the drop between the top's strap crossings.                    M6 crossings, at no less than the assumed power.       crossings, block 1.05%
 R15   A core sized for 10% growth misses 58% on the        medium    The core is sized for 20% growth, and utilization is   routed tile, run 016: 59.1%, held by
       routed tile.                                                   measured on the routed tile.                           the floorplan check in ``make ci``
 ====  ===================================================  ========  =====================================================  ==========================================
