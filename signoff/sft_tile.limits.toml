@@ -37,3 +37,13 @@ ir_drop_pct = 1.0
 [routing]
 top_layer        = "M5"
 top_supply_layer = "M5"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Frozen outline, 107.136 x 60.48 um, sized for 58% utilization on the
+# routed tile
+[[goal]]
+figure = "die_area_um2"
+max    = 6480.0

@@ -99,3 +99,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_fits_per_kcycle"
 min    = 500.0
+
+# Frozen outline, 316.224 x 306.72 um: two tile columns of four, the
+# channels, the spine and the north strip with the keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 96993.0
