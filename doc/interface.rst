@@ -131,7 +131,11 @@ the reset synchronizers are bypassed and the tester drives the resets
 directly.
 
 The first transfer after a reset ends may start in the first cycle after the
-release has passed the synchronizer. The first APB access that needs the
+release has passed the synchronizer. For ``presetn`` that cycle is exact.
+Counting the rising edges of ``pclk`` from the release, the register file
+leaves reset at the second edge, so ``pready`` is low up to that edge and an
+access that is waiting when ``presetn`` is released ends at the third edge,
+with ``pready`` high in the cycle before it. The first APB access that needs the
 ``clk`` domain after ``rst_n`` ends is refused with ``pslverr`` until the
 status of section 4.1 shows the domain out of reset (two ``pclk`` cycles
 after the ``clk`` domain leaves reset).
@@ -185,9 +189,11 @@ returns zero.
 6.2 Register map
 ----------------
 
-The registers are listed below. Addresses are byte addresses, and every
-bit that is not listed reads 0 and ignores writes. An address whose two low
-bits are not zero is not in the map.
+The registers are listed below. Addresses are byte addresses on the twelve
+bits of ``paddr``, and every bit that is not listed reads 0 and ignores
+writes. Only the eleven word addresses of the table are in the map. An
+address whose two low bits are not zero (0x001 to 0x003 above each register)
+and every address from 0x02C to 0xFFF are not.
 
 =======  ============  ====  ==================================================================
 Offset   Name          Type  Fields
@@ -212,6 +218,11 @@ Offset   Name          Type  Fields
 
 After ``presetn``, every RW register reads 0. A word written to TPL_CMD with
 both bits set performs the write and then the read.
+
+PLANES, WINDOWS and FRAME_ERRORS count modulo 2\ :sup:`32`, so the count
+after 0xFFFFFFFF is 0. A read returns the value that the counter holds in
+the ``clk`` cycle in which the request is taken. A read during a wrap
+therefore returns 0xFFFFFFFF or 0, and never a mix of the two.
 
 6.3 Access rules
 ----------------
@@ -242,7 +253,8 @@ never meets a fit on the same SRAM. A template access is refused as above at
 other times. PLANES, WINDOWS and FRAME_ERRORS can be read at any time.
 
 A write to a RO register, and any access to an address that is not in the
-map, ends with ``pslverr``. TPL_CMD reads 0.
+map, ends with ``pslverr`` in its first access cycle, reads zero and changes
+no register. TPL_CMD reads 0.
 
 6.4 Run control
 ---------------
@@ -256,6 +268,21 @@ and the first beat taken is beat 0 of a plane. Clearing
 ``active`` 0 and, once the last result has been sent, ``idle`` 1. Setting
 ``run`` again before ``active`` reads 0 resumes the same run with the same
 configuration copy.
+
+6.5 Template memories
+---------------------
+
+Each tile reads its own copy of the template from a 256 x 64 SRAM. The chip
+enable of a copy is high only in the cycles listed below, and low in every
+other cycle to save the SRAM's read power.
+
+* A cycle in which its tile reads a template row.
+* The cycle in which a TPL_CMD write to that copy is performed. A write with
+  ``all`` set addresses every copy.
+* The cycle in which a TPL_CMD read of that copy is performed.
+
+The write enable is shared by the copies, so a copy is written only through
+its own chip enable. A write to one copy leaves the other seven unchanged.
 
 7. Result link
 ==============
@@ -274,7 +301,8 @@ which they were received, whatever the order in which their fits finish.
 =======  =====================================================
 Bits     Field
 =======  =====================================================
-15:0     plane sequence number, from 0 after the ``clk`` reset
+15:0     plane sequence number, from 0 after the ``clk`` reset, modulo
+         2\ :sup:`16`
 26:16    number of windows in the plane (0 to 1,024)
 31:27    number of cluster words that follow (0 to 16)
 32       framing error of the plane
@@ -325,6 +353,14 @@ Tiles with credit in the same cycle  The dispatcher picks the first tile with cr
 ``run`` set and cleared              The ``clk`` domain acts on the synchronized level. A pulse shorter than the
                                      synchronizer may be missed. Configuration writes are refused from the
                                      write that sets ``run`` until STATUS reads stopped and idle again.
+``run`` set and cleared in back-to-  ``run`` is high for two ``pclk`` cycles, longer than the synchronizer, so the
+back writes                          ``clk`` domain takes the configuration and starts the run. It can take beat 0
+                                     of one plane before it sees ``run`` cleared, and that plane is then received
+                                     and sent before ``strip_ready`` falls. No second plane starts.
+``run`` set in the last ``pclk``     The register file clears ``run`` at the first ``pclk`` edge after ``presetn``
+cycle before ``presetn`` falls       falls. The ``clk`` domain can still start the run and take one plane, which is
+                                     received and sent as section 4.1 gives for ``presetn`` alone. No second plane
+                                     starts.
 Reset of one domain during a         The transfer ends with ``pslverr`` (``rst_n``), or is abandoned with the
 transfer between clocks              register file (``presetn``). The handshake returns to idle before either
                                      reset can end, given the minimum length of section 4.2.
