@@ -44,7 +44,7 @@ handoff: tile-views tile-gds top-views top-gds
 
 # The tile first, since the block's sign-off reads the tile's own report;
 # then the project's own checks of both levels
-signoff: tile-signoff top-signoff tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
+signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
          tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
          sim-xcheck sim-lanes2 tile-floorplan-check top-floorplan-check handoff
 	@echo "signoff: every level and check ran"

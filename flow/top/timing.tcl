@@ -4,6 +4,7 @@
 
 source flow/common/setup.tcl
 source flow/common/clock.tcl
+source flow/common/endpoints.tcl
 source flow/top/config.tcl
 
 set mode $::env(TIMING_MODE)
@@ -23,3 +24,4 @@ foreach corner $view_corners {
 report_stage      $build_dir/timing.$mode.rpt
 report_clock_tree $build_dir/timing.$mode.clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/timing.$mode.limits.rpt
+report_hold_endpoints $build_dir/timing.$mode.hold.rpt ff 10
