@@ -163,7 +163,8 @@ $(TILE)/final.gds: $(TILE)/stamps/gds
 # run feeds one flop from its own output and must fail.
 TILE_SCAN_BENCH = $(PYTHON) scripts/scan_bench.py --netlist $(TILE)/final.v \
   --chains $(TILE)/final.chains.rpt --cell-models $(PLATFORM_DIR)/verilog/stdcell \
-  --model tb/models/ICGx1_ASAP7_75t_R.sv --bench rtl/sft_pkg.sv --bench tb/sft_tile_scan_tb.sv
+  --model tb/models/ICGx1_ASAP7_75t_R.sv --bench rtl/sft_pkg.sv --bench tb/sft_scan_shift.sv \
+  --bench tb/sft_tile_scan_tb.sv
 
 tile-scan-sim: $(TILE)/final.odb
 	@$(TILE_SCAN_BENCH) --out $(TILE)/scan_sim > $(TILE)/logs/scan_bench.log

@@ -78,23 +78,53 @@ row per cycle.
 4.2 Template loop
 -----------------
 
-The template loop runs from a context's read to the write-back of its new
-parameters, and must close before the context's next pass, within 16
-cycles. The planned stages at four lanes are listed below.
+The template loop runs from a context's template row request to the
+write-back of its new parameters, and must close before the same context
+requests its next row. The limit is 16 cycles, which is the return interval
+of a context at the planned four lanes (section 4.1). The plan counted 13
+cycles at four lanes, with three cycles of margin.
 
-======  ====================================================  ============
-Cycles  Stage                                                 Place
-======  ====================================================  ============
-1       context read, row address                             tile
-1       address register at the tile port to the SRAM pins    tile to spine
-1       SRAM read, back to the tile's input register          spine to tile
-1       second half row                                       tile
-2       alignment, prediction multiply, residual              tile
-3       residual products, lane adder tree, sum of halves     tile
-3       reciprocal, gain multiplies, rounding, saturation     tile
-1       write-back                                            tile
-13      total, 3 cycles of margin                             
-======  ====================================================  ============
+A pass enters the loop as ``8 / LANES`` groups on consecutive cycles. Stages
+1 to 9 take one group a cycle, and stage 9 adds each group's sums to those of
+the groups before it. Stages 10 to 14 run once a pass, after the last group.
+The stages as built are listed below. Each row names the registers that hold
+the pass in that stage and the cycles in which they hold it, counted from
+the row request of the pass's first group as cycle 1.
+
+=====  =======================================  ==================================================  ==========  ==========
+Stage  Step                                     Registers                                           Four lanes  Two lanes
+=====  =======================================  ==================================================  ==========  ==========
+1      context read, row request                ``turn_q``, ``busy_q``, ``slot_q``, context state   1 to 2      1 to 4
+2      address from the tile port to the SRAM   ``tpl_rd_q``, ``tpl_addr_q``                        2 to 3      2 to 5
+3      SRAM read, data back to the tile         template SRAM output                                3 to 4      3 to 6
+4      half 0 held                              ``tpl_data_q``                                      4 to 5      4 to 7
+5      profile entries of the group             ``tpl_data_q``, ``half_row_q``, ``profile_q``       5 to 6      5 to 8
+6      prediction multiply, partner removed     ``select_profile_q``, ``select_derivative_q``       6 to 7      6 to 9
+7      residual, prediction stored              ``prediction_q``, ``remainder_q``                   7 to 8      7 to 10
+8      residual products                        ``residual_q``, ``residual_profile_q``              8 to 9      8 to 11
+9      lane adder trees, sum of the groups      ``profile_products_q``, ``derivative_products_q``   9 to 10     9 to 12
+10     gain multiplies                          ``sum_profile_q``, ``sum_derivative_q``             11          13
+11     reciprocal multiply, amplitude rounding  ``amp_step_q``, ``pos_gained_q``                    12          14
+12     position shift and rounding              ``pos_step_q``, ``amp_delta_q[0]``                  13          15
+13     step and parameter limits                ``pos_coarse_q``, ``amp_delta_q[1]``                14          16
+14     write-back to the context                ``new_amp_q``, ``new_pos_q``                        15          17
+=====  =======================================  ==================================================  ==========  ==========
+
+The context holds the new parameters from cycle 16 (18 at two lanes) and
+requests its next row in cycle 17 (33 at two lanes). The loop therefore
+closes in 15 cycles at four lanes, one cycle inside the limit. The two
+further groups at two lanes add two cycles. The two-lane build closes in 17
+cycles and misses the 16-cycle limit by one cycle. Its fits are still exact,
+because its contexts return only every 32 cycles, but the miss stays a known
+weakness (ypsilanti-SFT Top-Level Testbench, section 9). Both counts were
+measured in simulation of the block.
+
+The assertion ``loop_written_in_time`` in ``sft_tile`` checks every context
+against its own return interval (``TEMPLATE_LOOP``, 16 cycles at four lanes
+and 32 at two). It fails when a context's write-back has not come within
+that many cycles of its row request. Its companion
+``loop_written_before_read`` fails when a context is read again before its
+write-back.
 
 The SRAM read takes 218 ps in its typical-only view, and is timed with a 10%
 derate. Every tile port is registered inside the tile, so a path between

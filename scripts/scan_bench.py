@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# scan_bench.py : run-time files of the tile scan shift simulation
+# scan_bench.py : run-time files of the scan shift simulations
 # ==============================================================================
 
 import argparse

@@ -7,13 +7,7 @@
 module sft_tile_scan_tb;
   import sft_pkg::*;
 
-  `include "scan_chains.svh"
-
-  localparam real PERIOD = 10.0;
-
-  logic                     clk = 1'b0;
-  logic                     rst_n;
-  logic                     scan_en;
+  logic                     clk;
   logic [3:0]               scan_in;
   logic [3:0]               scan_out;
 
@@ -23,11 +17,12 @@ module sft_tile_scan_tb;
   logic                     chain_out_valid;
   logic [CLUSTER_BITS-1:0]  chain_out_data;
 
-  // Functional inputs are held low, since shifting ignores them
+  // Reset held inactive and shift enabled. Functional inputs are held low,
+  // since shifting ignores them.
   sft_tile dut (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
+    .rst_n           (1'b1),
+    .scan_en         (1'b1),
     .win_valid       (1'b0),
     .win_data        ('0),
     .win_credit      (win_credit),
@@ -44,61 +39,13 @@ module sft_tile_scan_tb;
     .scan_out        (scan_out)
   );
 
-  always #(PERIOD / 2) clk = ~clk;
-
-  // ==========================================================================
-  // Shift
-  // ==========================================================================
-
-  // Every flop inverts (QN), so a bit leaves a chain after CHAIN_LENGTH
-  // clocks, inverted when the chain holds an odd number of inversions.
-  function automatic int longest_chain();
-    int longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      longest = (CHAIN_LENGTH[chain] > longest) ? CHAIN_LENGTH[chain] : longest;
-    end
-    return longest;
-  endfunction
-
-  localparam int CYCLES = longest_chain() + 256;
-
-  logic [3:0] sent [CYCLES];
-  int         checked;
-  int         errors;
-
-  initial begin
-    rst_n   = 1'b1;
-    scan_en = 1'b1;
-    scan_in = '0;
-    checked = 0;
-    errors  = 0;
-
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= CHAIN_LENGTH[chain]) begin
-          logic expected;
-          expected = sent[cycle - CHAIN_LENGTH[chain]][chain] ^ CHAIN_INVERTS[chain];
-          checked++;
-          if (scan_out[chain] !== expected) begin
-            errors++;
-            if (errors <= 10) begin
-              $error("chain %0d, cycle %0d: scan_out %b, expected %b", chain, cycle,
-                     scan_out[chain], expected);
-            end
-          end
-        end
-      end
-      sent[cycle] = 4'($urandom());
-      scan_in     = sent[cycle];
-    end
-
-    if (errors == 0 && checked > 0) begin
-      $display("scan shift passed: %0d bits checked on %0d chains", checked, CHAINS);
-    end else begin
-      $error("scan shift failed: %0d of %0d bits wrong", errors, checked);
-    end
-    $finish;
-  end
+  sft_scan_shift #(
+    .WIDTH        (4),
+    .CHECKED_BITS (256)
+  ) u_shift (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule

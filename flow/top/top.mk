@@ -128,7 +128,7 @@ $(TOP)/final.gds: $(TOP)/stamps/gds
 TOP_SCAN_BENCH = $(PYTHON) scripts/scan_bench.py --netlist $(TOP)/scan_netlist.v \
   --chains $(TOP)/final.chains.rpt --cell-models $(PLATFORM_DIR)/verilog/stdcell \
   --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/fakeram_256x64.sv \
-  --model tb/models/fakeram_256x128.sv --bench tb/sft_top_scan_tb.sv
+  --model tb/models/fakeram_256x128.sv --bench tb/sft_scan_shift.sv --bench tb/sft_top_scan_tb.sv
 
 $(TOP)/scan_netlist.v: $(TOP)/final.odb $(TOP_TILE_NETLIST)
 	cat $(TOP)/final.v $(TOP_TILE_NETLIST) > $@
