@@ -102,7 +102,8 @@ $(eval $(call tile_stage,stitch,$(TILE)/global_place.odb))
 $(eval $(call tile_stage,detail_place,$(TILE)/stitch.odb))
 $(eval $(call tile_stage,cts,$(TILE)/detail_place.odb))
 $(eval $(call tile_stage,route,$(TILE)/cts.odb))
-$(eval $(call tile_stage,final,$(TILE)/route.odb))
+$(eval $(call tile_stage,eco,$(TILE)/route.odb constraints/sft_tile.shift.sdc))
+$(eval $(call tile_stage,final,$(TILE)/eco.odb))
 
 $(TILE)/placed.png: $(TILE)/detail_place.odb flow/tile/picture.tcl
 	$(call run_logged,$(TILE)/logs/picture.log, \
@@ -187,9 +188,9 @@ tile-scan-sim-fault: $(TILE)/final.odb
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global-place tile-place \
         tile-picture tile-place-equiv tile-early tile-place-faults tile-clean \
-        tile-stitch tile-cts tile-route tile-final tile-timing tile-gds tile-views \
+        tile-stitch tile-cts tile-route tile-eco tile-final tile-timing tile-gds tile-views \
         tile-routed-picture tile-scan-sim tile-scan-sim-fault tile-signoff tile-final-equiv \
-        tile-final-faults
+        tile-final-faults tile-eco-fault
 
 tile-synth:        $(TILE_NETLIST)
 tile-floorplan:    $(TILE)/floorplan.odb
@@ -203,6 +204,8 @@ tile-stitch:       $(TILE)/stitch.odb
 tile-cts:          $(TILE)/cts.odb
 	@sed -n '1,7p' $(TILE)/cts.clock.rpt | sed 's/^/    /'
 tile-route:        $(TILE)/route.odb
+tile-eco:          $(TILE)/eco.odb
+	@sed -n '1,5p' $(TILE)/eco.rpt | sed 's/^/    /'
 tile-final:        $(TILE)/final.odb
 	@sed -n '1,4p' $(TILE)/final.timing.rpt | sed 's/^/    /'
 	@sed -n '3,4p' $(TILE)/final.utilization.rpt | sed 's/^/    /'
@@ -270,7 +273,7 @@ tile-place-faults: $(TILE)/pdn.odb
 # signal wires, must each stop the final stage with the named failure.
 TILE_FINAL_FAULTS := $(TILE)/final_faults
 
-tile-final-faults: $(TILE)/route.odb
+tile-final-faults: $(TILE)/eco.odb
 	@rm -rf $(TILE_FINAL_FAULTS)
 	@for fault in chain short; do \
 	  dir=$(TILE_FINAL_FAULTS)/$$fault; mkdir -p $$dir; \
@@ -283,6 +286,34 @@ tile-final-faults: $(TILE)/route.odb
 	  echo "  $$fault: $${message:-failed without a check message}"; \
 	  test -n "$$message"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Repair of the ECO stage, seen once on a planted fault
+# ------------------------------------------------------------------------------
+
+# $(call eco_repaired,FAULT,REPORT) passes only if the ECO report shows failing
+# checks before the repair, none after it and no routing violation
+define eco_repaired
+	@sed -n '1,5p' $(2) | sed 's/^/    /'
+	@awk '$$1 == "failing_checks" { rows++; before = $$2; after = $$3 } \
+	      $$1 == "routing_violations" { rows++; routing = $$3 } \
+	      END { exit !(rows == 2 && before > 0 && after == 0 && routing == 0) }' $(2) \
+	  || { echo "  $(1): the stage left failing checks or routing violations"; exit 1; }
+	@echo "  $(1): repaired"
+endef
+
+# The gates of the worst path at SS are set to their smallest drive in a copy
+# of the routed database, and the ECO stage must then repair the copy.
+TILE_ECO_FAULT := $(TILE)/eco_fault
+
+tile-eco-fault: $(TILE)/route.odb
+	@rm -rf $(TILE_ECO_FAULT)
+	@mkdir -p $(TILE_ECO_FAULT)
+	@FAULT=slow FAULT_DIR=$(TILE_ECO_FAULT) $(LAYOUT) flow/tile/faults.tcl > $(TILE_ECO_FAULT)/plant.log 2>&1 \
+	  || { echo "  slow: the fault could not be planted"; exit 1; }
+	@TILE_DIR=$(TILE_ECO_FAULT) $(LAYOUT) flow/tile/eco.tcl > $(TILE_ECO_FAULT)/eco.log 2>&1 \
+	  || { echo "  slow: the ECO stage failed, see $(TILE_ECO_FAULT)/eco.log"; exit 1; }
+	$(call eco_repaired,slow,$(TILE_ECO_FAULT)/eco.rpt)
 
 # ==============================================================================
 # Top level
@@ -317,6 +348,7 @@ help:
 	@echo "tile-stitch         scan chains stitched by location"
 	@echo "tile-cts            clock tree, setup and hold repair"
 	@echo "tile-route          global and detailed routing"
+	@echo "tile-eco            timing repair and reroute of the routed tile"
 	@echo "tile-final          fill, extraction, final netlist and timing"
 	@echo "tile-timing         timing of the final layout in each sign-off mode"
 	@echo "tile-gds            $(TILE)/final.gds"
@@ -326,5 +358,6 @@ help:
 	@echo "tile-scan-sim-fault break a chain and see the shift simulation fail"
 	@echo "tile-final-equiv    prove the final netlist against the synthesized one"
 	@echo "tile-final-faults   plant a cut chain and a short and see the final checks fail"
+	@echo "tile-eco-fault      plant slow gates and see the ECO stage repair them"
 	@echo "tile-signoff        whole sign-off run of the tile"
 	@echo "tile-clean          remove $(TILE)"

@@ -19,3 +19,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 017_top_clock_tree,f4d57dd,final,51.5,0.0,11.4,0,0,4190.3
 020_top_signoff,f4d57dd,signoff,58.2,0.0,6.6,0,0,4190.3
 022_signoff_pass,d780958,signoff,58.2,0.0,6.6,0,0,4190
+023_eco_stage,f03ac8e,eco,51.5,0.0,11.4,,0,4190.3

@@ -1,11 +1,15 @@
 # ==============================================================================
-# faults.tcl : planted layout faults for the placement checks
+# faults.tcl : planted layout faults for the flow checks
 # ==============================================================================
 
 source flow/common/setup.tcl
+source flow/common/eco.tcl
 source flow/tile/config.tcl
 
-set stage [expr {$::env(FAULT) in {chain short} ? "route" : "pdn"}]
+set stage [dict get {chain eco short eco slow route supply pdn macro pdn} $::env(FAULT)]
+if {$::env(FAULT) eq "slow"} {
+  read_libraries
+}
 open_stage $build_dir/$stage.odb
 
 set block [ord::get_db_block]
@@ -33,6 +37,48 @@ switch $::env(FAULT) {
     odb::dbSBox_create $swire $layer $x [expr {10 * $dbu}] [expr {$x + 72}] [expr {50 * $dbu}] STRIPE
     puts "planted an M3 wire on net [$net getName]"
   }
+  slow {
+    # The gates on the worst data path at SS, from its end back, set to the
+    # smallest drive of their kind until the path misses by 30 ps or no gate
+    # is left. Their nets are routed again, so that the copy is a sound
+    # routed layout.
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    free_test_inputs $test_ports clk
+    set_propagated_clock [all_clocks]
+    set_layout_rc $signal_layers $clock_layers
+    set spef $::env(FAULT_DIR)/plant.spef
+    read_extracted_parasitics $spef
+    set path [[lindex [find_timing_paths -path_delay max -corner ss -sort_by_slack] 0] path]
+    global_route -start_incremental
+    set nets {}
+    foreach pin [lrange [$path pins] 1 end] {
+      if {[worst_slack -max -corner ss] < -30} break
+      set name [get_full_name $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] isSequential]} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)x(\d+)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive flavor]} continue
+      foreach size {1 2 3} {
+        set twin [[ord::get_db] findMaster ${kind}x${size}_$flavor]
+        if {$twin ne "NULL"} break
+      }
+      if {$twin eq "NULL" || $size >= $drive} continue
+      $inst swapMaster $twin
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      puts "swapped [$inst getName] from $master to [$twin getName]"
+    }
+    destroy_wires [lsort -unique $nets]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer
+    puts [format "setup slack at SS now %.1f ps" [worst_slack -max -corner ss]]
+    file delete $spef
+  }
   supply {
     # The connection rules are lost, so global_connect cannot mend the
     # supply pin that one cell loses
@@ -59,3 +105,6 @@ switch $::env(FAULT) {
 }
 
 write_db $::env(FAULT_DIR)/$stage.odb
+if {$::env(FAULT) eq "slow"} {
+  write_def $::env(FAULT_DIR)/$stage.def
+}

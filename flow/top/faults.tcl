@@ -4,10 +4,15 @@
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/eco.tcl
 source flow/top/config.tcl
 source flow/top/chains.tcl
 
-set stage [expr {$::env(FAULT) in {domain stage arm} ? "route" : "pdn"}]
+set stage [dict get {domain eco stage eco arm eco late route supply pdn macro pdn} $::env(FAULT)]
+if {$::env(FAULT) eq "late"} {
+  read_libraries 1
+  read_tile_libraries
+}
 open_stage $build_dir/$stage.odb
 
 # A scan flop of the given clock port
@@ -85,9 +90,46 @@ switch $::env(FAULT) {
       puts "swapped [$node getName]"
     }
   }
+  late {
+    # The leaf buffer that clocks the capture flop of the worst hold path at
+    # FF set to BUFx4, so that its flops are clocked late and paths into them
+    # miss hold. Its nets are routed again, so that the copy is a sound
+    # routed layout.
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+    set_layout_rc $signal_layers $clock_layers
+    set spef $::env(FAULT_DIR)/plant.spef
+    read_extracted_parasitics $spef
+    set worst [lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack] 0]
+    set end   [get_full_name [lindex [[$worst path] pins] 0]]
+    set flop [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    global_route -start_incremental
+    $leaf swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set nets {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    destroy_wires $nets
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer
+    puts "set [$leaf getName] to BUFx4, clocking [$flop getName]"
+    puts [format "hold slack at FF now %.1f ps" [worst_slack -min -corner ff]]
+    file delete $spef
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
 }
 
 write_db $::env(FAULT_DIR)/$stage.odb
+if {$::env(FAULT) eq "late"} {
+  write_def $::env(FAULT_DIR)/$stage.def
+}

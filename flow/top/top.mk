@@ -77,7 +77,8 @@ $(eval $(call top_stage,detail_place,$(TOP)/global_place.odb $(TOP_SDC) $(TOP_TI
 $(eval $(call top_stage,stitch,$(TOP)/detail_place.odb $(TOP_TILE_CHAINS) flow/top/chains.tcl))
 $(eval $(call top_stage,cts,$(TOP)/stitch.odb $(TOP_SDC) $(TOP_TILE_FILES) flow/top/chains.tcl flow/top/tree.tcl))
 $(eval $(call top_stage,route,$(TOP)/cts.odb $(TOP_SDC) $(TOP_TILE_FILES)))
-$(eval $(call top_stage,final,$(TOP)/route.odb $(TOP_SDC) $(filter %.lib,$(TOP_TILE_VIEW_LIBS)) \
+$(eval $(call top_stage,eco,$(TOP)/route.odb $(TOP_SDC) constraints/sft_top.shift.sdc $(TOP_TILE_FILES)))
+$(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_SDC) $(filter %.lib,$(TOP_TILE_VIEW_LIBS)) \
                               $(TOP_TILE_CHAINS) flow/top/chains.tcl flow/top/tree.tcl))
 
 $(TOP)/placed.png: $(TOP)/detail_place.odb flow/top/picture.tcl
@@ -154,8 +155,8 @@ top-scan-sim-fault: $(TOP)/scan_netlist.v
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-picture top-early top-place-faults top-clean top-help \
-        top-stitch top-cts top-route top-final top-timing top-gds top-routed-picture \
-        top-scan-sim top-scan-sim-fault top-signoff top-final-faults
+        top-stitch top-cts top-route top-eco top-final top-timing top-gds top-routed-picture \
+        top-scan-sim top-scan-sim-fault top-signoff top-final-faults top-eco-fault
 
 top-synth:        $(TOP)/synth/synth.v
 top-floorplan:    $(TOP)/floorplan.odb
@@ -176,6 +177,8 @@ top-cts:          $(TOP)/cts.odb
 	@sed 's/^/    /' $(TOP)/cts.tree.rpt
 top-route:        $(TOP)/route.odb
 	@sed -n '1,3p' $(TOP)/route.repaired.timing.rpt | sed 's/^/    /'
+top-eco:          $(TOP)/eco.odb
+	@sed -n '1,5p' $(TOP)/eco.rpt | sed 's/^/    /'
 top-final:        $(TOP)/final.odb
 	@sed -n '1,4p' $(TOP)/final.timing.rpt | sed 's/^/    /'
 	@sed 's/^/    /' $(TOP)/final.tree.rpt
@@ -230,7 +233,7 @@ top-place-faults: $(TOP)/pdn.odb
 # copy of the routed database, must each stop the final stage.
 TOP_FINAL_FAULTS := $(TOP)/final_faults
 
-top-final-faults: $(TOP)/route.odb
+top-final-faults: $(TOP)/eco.odb
 	@rm -rf $(TOP_FINAL_FAULTS)
 	@for fault in domain stage arm; do \
 	  dir=$(TOP_FINAL_FAULTS)/$$fault; mkdir -p $$dir; \
@@ -243,6 +246,24 @@ top-final-faults: $(TOP)/route.odb
 	  echo "  $$fault: $${message:-failed without a check message}"; \
 	  test -n "$$message"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Repair of the ECO stage, seen once on a planted fault
+# ------------------------------------------------------------------------------
+
+# The leaf buffer that clocks the worst hold endpoint at FF is set to BUFx4
+# in a copy of the routed database, and the ECO stage must then repair the
+# copy.
+TOP_ECO_FAULT := $(TOP)/eco_fault
+
+top-eco-fault: $(TOP)/route.odb
+	@rm -rf $(TOP_ECO_FAULT)
+	@mkdir -p $(TOP_ECO_FAULT)
+	@FAULT=late FAULT_DIR=$(TOP_ECO_FAULT) $(LAYOUT) flow/top/faults.tcl > $(TOP_ECO_FAULT)/plant.log 2>&1 \
+	  || { echo "  late: the fault could not be planted"; exit 1; }
+	@TOP_DIR=$(TOP_ECO_FAULT) $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO_FAULT)/eco.log 2>&1 \
+	  || { echo "  late: the ECO stage failed, see $(TOP_ECO_FAULT)/eco.log"; exit 1; }
+	$(call eco_repaired,late,$(TOP_ECO_FAULT)/eco.rpt)
 
 top-help:
 	@echo "top-synth           synthesize the spine, with the tiles as macros"
@@ -257,6 +278,7 @@ top-help:
 	@echo "top-stitch          scan chains by column and clock domain"
 	@echo "top-cts             trunk, tile arms, spine trees, setup and hold repair"
 	@echo "top-route           global and detailed routing"
+	@echo "top-eco             timing repair and reroute of the routed block"
 	@echo "top-final           fill, extraction, final netlist and timing"
 	@echo "top-timing          timing of the final layout in each sign-off mode"
 	@echo "top-gds             $(TOP)/final.gds"
@@ -264,5 +286,6 @@ top-help:
 	@echo "top-scan-sim        shift a pattern through the 13 chains of the final netlist"
 	@echo "top-scan-sim-fault  break a chain and see the shift simulation fail"
 	@echo "top-final-faults    plant chain and clock faults and see the final checks fail"
+	@echo "top-eco-fault       plant a late clock leaf and see the ECO stage repair it"
 	@echo "top-signoff         whole sign-off run of the block"
 	@echo "top-clean           remove $(TOP)"
