@@ -224,7 +224,7 @@ tile-place-equiv: $(TILE)/detail_place.odb
 
 # A whole run takes minutes, so it is best started in the background
 tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
-	$(SIGNOFF) run $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
 
 # The final netlist against the synthesized one, with scan_en held low and
 # the stitched scan outputs left out
@@ -232,7 +232,7 @@ tile-final-equiv: $(TILE)/final.odb
 	$(EQUIV_NETLISTS) $(TILE)/final_equiv $(TILE_NETLIST) $(TILE)/final.v sft_tile '{scan_en: 0}' scan_out
 
 tile-early: $(TILE)/detail_place.odb
-	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE)/detail_place.def --out $(BUILD)/signoff-early/sft_tile
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE)/detail_place.def --out $(BUILD)/signoff-early/sft_tile
 
 tile-clean:
 	rm -rf $(TILE)

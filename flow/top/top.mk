@@ -186,12 +186,12 @@ top-final:        $(TOP)/final.odb
 TOP_SIGNOFF := signoff/sft_top.toml
 
 top-early: $(TOP)/detail_place.odb
-	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP)/detail_place.def --out $(BUILD)/signoff-early/sft_top
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP)/detail_place.def --out $(BUILD)/signoff-early/sft_top
 
 # A whole run takes long and needs the tile's own run to have passed, so it
 # is best started in the background
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds
-	$(SIGNOFF) run $(TOP_SIGNOFF) --out $(BUILD)/signoff/sft_top
+	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --out $(BUILD)/signoff/sft_top
 
 top-clean:
 	rm -rf $(TOP)
