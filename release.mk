@@ -8,6 +8,8 @@ HANDOFF     := $(BUILD)/handoff
 
 .PHONY: signoff top-views handoff
 
+.SECONDARY: $(foreach corner,$(TOP_CORNERS),$(TOP)/stamps/views.$(corner))
+
 # ------------------------------------------------------------------------------
 # Block views
 # ------------------------------------------------------------------------------
