@@ -354,8 +354,11 @@ proc run_eco_stage {input output repair_hold} {
   set changes [dict create inserted {} resized {} moved {} removed {}]
 
   if {![llength $repairs]} {
-    file copy -force $input.odb $output.odb
-    file copy -force $input.def $output.def
+    # The copy keeps the routed stage's date, which make would take as stale
+    foreach suffix {odb def} {
+      file copy -force $input.$suffix $output.$suffix
+      file mtime $output.$suffix [clock seconds]
+    }
     set summary [dict create \
       result "nothing to repair, [file tail $input].odb copied through unchanged" \
       failing_checks     [list [failing_checks $before] [failing_checks $before]] \
