@@ -78,7 +78,7 @@ BENCH_SRC  := -f tb/sft_rtl.f tb/sft_tb_pkg.sv tb/sft_tb_apb_check.sv tb/sft_tb_
               tb/sft_tb_stream_check.sv tb/sft_tb.sv
 LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle
 
-.PHONY: sim-lanes2 sim-xcheck
+.PHONY: sim-lanes2 sim-xcheck sim-wrap sim-wrap-fault
 
 # The RTL at two lanes must give the same results on every case; the
 # workload run is left out, because its rate halves by design
@@ -98,4 +98,34 @@ sim-xcheck:
 	  || { tail -3 $(SIM)/xcheck.log; exit 1; }
 	@grep '^XCHECK PASS' $(SIM)/xcheck.log
 
-ci-sim: sim-xcheck sim-lanes2
+# Sequence number and counters across their wrap, presetting the counters
+WRAP_SRC := tb/sft_tb_pkg.sv tb/sft_wrap_tb.sv
+
+sim-wrap:
+	@$(SIMULATE) $(SIM)/wrap.log sft_wrap_tb "" "" -f tb/sft_rtl.f $(WRAP_SRC) \
+	  || { tail -5 $(SIM)/wrap.log; exit 1; }
+	@grep -q '^WRAP FAIL' $(SIM)/wrap.log && { grep '^WRAP FAIL' $(SIM)/wrap.log; exit 1; } || true
+	@grep '^WRAP PASS' $(SIM)/wrap.log
+
+# The same bench must fail on a copy of the RTL whose PLANES and WINDOWS
+# counters saturate instead of wrapping
+WRAP_FAULT := $(SIM)/wrap_fault
+
+sim-wrap-fault:
+	@rm -rf $(WRAP_FAULT) && mkdir -p $(WRAP_FAULT)/rtl && cp rtl/*.sv $(WRAP_FAULT)/rtl/
+	@sed -i "s/\(planes_received <= planes_received + \)/if (~\&planes_received) \1/" $(WRAP_FAULT)/rtl/sft_peak_receive.sv
+	@sed -i "s/\(windows_sent <= windows_sent + \)/if (~\&windows_sent) \1/" $(WRAP_FAULT)/rtl/sft_dispatcher.sv
+	@! cmp -s rtl/sft_peak_receive.sv $(WRAP_FAULT)/rtl/sft_peak_receive.sv \
+	  && ! cmp -s rtl/sft_dispatcher.sv $(WRAP_FAULT)/rtl/sft_dispatcher.sv \
+	  || { echo "sim-wrap-fault: the fault was not planted"; exit 1; }
+	@sed 's#^rtl/#$(WRAP_FAULT)/rtl/#' tb/sft_rtl.f > $(WRAP_FAULT)/rtl.f
+	@if $(SIMULATE) $(WRAP_FAULT)/wrap.log sft_wrap_tb "" "" -f $(WRAP_FAULT)/rtl.f $(WRAP_SRC); then \
+	  echo "sim-wrap-fault: the wrap bench passed saturating counters"; exit 1; \
+	fi
+	@grep -q '^WRAP FAIL .*PLANES reads 0xffffffff' $(WRAP_FAULT)/wrap.log \
+	  && grep -q '^WRAP FAIL .*WINDOWS reads 0xffffffff' $(WRAP_FAULT)/wrap.log \
+	  || { echo "sim-wrap-fault: the wrap bench did not report the saturated counters"; tail -5 $(WRAP_FAULT)/wrap.log; exit 1; }
+	@grep '^WRAP FAIL' $(WRAP_FAULT)/wrap.log | head -4
+	@echo "sim-wrap-fault: saturating counters found"
+
+ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault

@@ -26,7 +26,8 @@ strip source               offers the beats of queued planes, with optional rand
                            can stop after a given beat of a given plane
 result sink                holds ``res_ready`` high, low, or in random runs of both
 scoreboard                 compares every result word with the case, ``res_last`` included
-APB master                 queued APB3 transfers, back to back where they are queued together
+APB master                 queued APB3 transfers, back to back where they are queued together,
+                           and a transfer that waits in its access phase through ``presetn``
 ``sft_tb_stream_check``    valid/ready rules of one stream (strip and result)
 ``sft_tb_reset_check``     ports closed while their domain is in reset
 ``sft_tb_apb_check``       completion rules of the register file
@@ -50,11 +51,16 @@ Signal        Setting
 ``pclk``      10 ns, first rising edge at 3.217 ns, asynchronous to ``clk``
 ``rst_n``     low for 100 ns, the minimum length, at the start of each run, after 400 ns
               of random inputs in run ``reset_both``
-``presetn``   low for 100 ns, together with ``rst_n`` at the start of each run
+``presetn``   low for 100 ns, together with ``rst_n`` at the start of each run, alone
+              from 2.5 ns after a rising ``pclk`` edge in runs ``reset_apb`` and
+              ``run_toggle``, and alone in the sweep of run ``reset_both``
 ============  ===================================================================
 
 Every reset pulse of a run has the minimum length, except one ``rst_n``
 pulse of 400 ns in run ``apb`` that leaves room for four refused accesses.
+A ``presetn`` pulse that starts a quarter period after a rising edge of
+``pclk`` also ends a quarter period after one, so the edges that follow the
+release are known.
 
 3. Expected results
 ===================
@@ -74,8 +80,12 @@ next ``strip_last`` are expected to give no result. Beats taken while
 ``rst_n`` is low are lost. After ``presetn`` alone the plane being received
 must still be completed and sent, and no further plane may start.
 
-A plane may start only while the bench's copy of ``CTRL.run`` is set. The
-copy follows each completed write to CTRL and is cleared by ``presetn``.
+A plane may start only while the bench's copy of ``CTRL.run`` is set, or as
+the one plane that the ``clk`` domain can still start after the bit falls.
+The copy follows each completed write to CTRL and is cleared at the first
+``pclk`` edge at which ``presetn`` is low, as the register file clears it.
+After each fall of the copy, one beat 0 is accepted within eight ``clk``
+cycles (section 6).
 
 4. Checks
 =========
@@ -93,7 +103,8 @@ reset, ``clk`` domain         ``strip_ready`` and ``res_valid`` low from the fou
                               ``rst_n`` falls through the second edge after it rises
 reset, ``pclk`` domain        ``pready`` low from the second ``pclk`` edge after ``presetn`` falls through
                               the second edge after it rises
-plane start                   beat 0 of a plane is taken only while run is set
+plane start                   beat 0 of a plane is taken only while run is set, or as the one plane that
+                              may start in the eight ``clk`` cycles after run falls
 local registers               an access other than a TPL_CMD write or a counter access ends in the first
                               access cycle
 refused reads                 return 0
@@ -114,6 +125,34 @@ registered stages between the reset synchronizer and the units, and one
 register read compares the listed fields and bits 31 to 12. The
 specification leaves bits 11 to 1 of CTRL, 11 to 3 of STATUS and bit 11 of
 TPL_ADDR undefined.
+
+The checks below are made at one point of the run named, from the
+ypsilanti-SFT Interface Specification, sections 4.2, 6.2, 6.3, 6.5 and 8.
+
+======================  ==============  =====================================================================
+Check                   Run             Rule
+======================  ==============  =====================================================================
+``presetn`` release     ``reset_apb``   a read of THRESHOLD that waits in its access phase while ``presetn``
+                                        is released ends at the third rising ``pclk`` edge after the
+                                        release, with zero data and no ``pslverr``
+copies written alone    ``apb``         a different word written to each of the eight copies at word 60,
+                                        one copy at a time with ``all`` clear, is read back from its own
+                                        copy, and the case's word written with ``all`` from every copy
+unmapped addresses      ``apb``         a read and a write at every address of the list below end in their
+                                        first access cycle with ``pslverr`` and zero data, and all eleven
+                                        registers read afterwards as they did before
+short runs              ``run_toggle``  after run is set and cleared in back-to-back writes, and after run
+                                        is set in the last ``pclk`` cycle before ``presetn`` falls, at
+                                        most one plane starts, its results are sent before STATUS reads
+                                        stopped and idle, and no further plane starts in 500 cycles
+======================  ==============  =====================================================================
+
+The unmapped addresses are the byte offsets 1 to 3 of every register,
+0x02C and 0xFFF, every address with a single bit set that is not in the map,
+every address with a single bit clear, and every register address with one
+of bits 6 to 11 set. Each write carries the complement of the register that
+the address would reach if the offending bits were ignored, so that a write
+that leaks into a register changes it.
 
 5. Runs
 =======
@@ -140,24 +179,27 @@ Run              Case                Adds
                                      cycles of the write that sets run
 ``apb``          basic               register resets and read-back, template read-back of every copy, a
                                      single-copy write, ``next`` with wrap, write and read in one command,
-                                     every ``pslverr`` case, a counter read during a plane
+                                     each copy written alone, every ``pslverr`` case, unaligned and
+                                     unmapped addresses, a counter read during a plane
 ``reset_clk``    random              ``rst_n`` in mid-plane with results held and a counter read waiting,
                                      then ``rst_n`` with run clear during a waiting template read, and an
                                      access in the first ``pclk`` cycle after each
-``reset_apb``    random              ``presetn`` at beat 128 with an access held open during it, register
-                                     resets, the plane in progress finished, 500 cycles with no beat
-                                     taken, then run set again with sequence numbers continuing
+``reset_apb``    random              ``presetn`` at beat 128 with a read waiting through its release,
+                                     register resets, the plane in progress finished, 500 cycles with no
+                                     beat taken, then run set again with sequence numbers continuing
 ``reset_both``   basic               random inputs before the first reset, both resets, then a reset
                                      started in each ``clk`` cycle of one template read handshake for
                                      ``rst_n``, ``presetn`` and both, with the next access checked each
                                      time
 ``run_toggle``   basic, random       run cleared and set again inside a plane, run cleared in the last
                                      plane of basic with five configuration writes refused, then random's
-                                     template and configuration
+                                     template and configuration, then two planes of random offered to a
+                                     run set and cleared back to back and to a run set just before
+                                     ``presetn``
 ===============  ==================  =====================================================================
 
 The ``pslverr`` cases of run ``apb`` are a write to each read-only register,
-reads and writes of unmapped addresses, configuration writes while run is
+reads and writes of unmapped and unaligned addresses, configuration writes while run is
 set, while ``active`` is set, while ``idle`` is clear, in the access that
 directly follows the write that sets run, and template and counter accesses while the
 ``clk`` domain is in reset.
@@ -182,32 +224,42 @@ template read cut by ``rst_n``         ends with ``pslverr`` and leaves TPL_DATA
                                        ends normally with the word, if the answer was already on its way
 template read cut by ``presetn``       is abandoned, and the next access after the release works normally
 first access after ``presetn``         its setup phase is the first ``pclk`` cycle after the release has passed
-                                       the two-stage synchronizer
+                                       the two-stage synchronizer, except where a read already waits through
+                                       the release
+plane start after run falls            one plane may start in the eight ``clk`` cycles after the register
+                                       file's run bit falls, which covers the two synchronizer stages and the
+                                       start of reception (four cycles in run ``burst``), and none later. The
+                                       bit falls at the end of a write that clears it, or at the first ``pclk``
+                                       edge after ``presetn`` falls.
+short runs                             a run set and cleared back to back, or set just before ``presetn``, may
+                                       start one plane or none. The runs offer beats throughout and see one.
 =====================================  ==========================================================================
 
 7. Results
 ==========
 
 The runs were built with Verilator 5.046 against the RTL of the working tree
-at four lanes and gave the figures below. Wall times are for one thread and
-add up to 13.5 s. About 25,000 ``clk`` cycles of every run are the template
-load over APB.
+at four lanes and gave the figures below. Wall times are for one thread on a
+shared machine and add up to 12.8 s. The sign-off command measured 11.8 s
+for the twelve runs together, and 19.8 s while other jobs loaded the
+machine. About 25,000 ``clk`` cycles of every run are the template load over
+APB.
 
 ===============  ================  =========
 Run              Simulated cycles  Wall time
 ===============  ================  =========
-``basic``        32,917            0.79 s
-``workload``     36,415            0.84 s
-``stalls``       33,277            0.99 s
-``framing``      34,987            0.78 s
-``empty``        31,983            0.69 s
-``lanes``        31,860            0.71 s
-``burst``        31,455            0.72 s
-``apb``          40,105            0.98 s
-``reset_clk``    34,368            0.79 s
-``reset_apb``    33,761            0.78 s
-``reset_both``   151,061           3.34 s
-``run_toggle``   64,526            2.09 s
+``basic``        33,119            0.70 s
+``workload``     36,415            0.77 s
+``stalls``       33,277            0.67 s
+``framing``      34,987            0.71 s
+``empty``        31,983            0.72 s
+``lanes``        31,860            0.88 s
+``burst``        31,455            0.63 s
+``apb``          50,926            1.07 s
+``reset_clk``    34,368            0.76 s
+``reset_apb``    33,761            0.89 s
+``reset_both``   151,275           3.64 s
+``run_toggle``   67,461            1.35 s
 ===============  ================  =========
 
 The workload run reads 500 fits per 1,000 cycles (2,560 windows in 5,120
@@ -216,17 +268,46 @@ cycle either side of the fit periods they close (a power-on reset 1.3 ns
 longer gave 5,119 cycles), so the figure is rounded to the nearest whole
 fit. In run ``burst`` beat 0 is taken four cycles after the write that sets
 run. The reset sweep of run ``reset_both`` covers an 80 ns template read
-handshake with 270 resets. All runs pass in the four-state simulator as well.
+handshake with 270 resets. Run ``apb`` makes 242 accesses to unmapped
+addresses. In run ``run_toggle`` one plane starts after run is set and
+cleared back to back, and one after run is set just before ``presetn``, and
+both are sent. All runs pass in the four-state simulator as well.
 
-The twelve runs together reach 99.4% of the RTL's lines and 99.5% of its
-branches in Verilator's line coverage. Built with ``SFT_LANES`` at 2
-(``make sim-lanes2``), every run but ``workload`` passes with the same case
-files, and ``workload`` reads 250, as the ypsilanti-SFT Fit Algorithm
-Specification, section 7, gives for two lanes.
+The twelve runs together reach 99.3% of the RTL's lines (882 of 888) and
+98.8% of its branches (342 of 346) in the sign-off command's coverage. Built
+with ``SFT_LANES`` at 2 (``make sim-lanes2``), every run but ``workload``
+passes with the same case files, and ``workload`` reads 250, as the
+ypsilanti-SFT Fit Algorithm Specification, section 7, gives for two lanes.
 
-Every check was seen to fail once, on a behavioural model of the block with
-faults switched in and on test cases with corrupted files. The bench does not
-exercise shift mode or the scan chains.
+In the mutant draw of the sign-off command, all 30 mutants of the block
+and all 20 of its control logic are caught. The synchronizer stage without
+its reset is caught by run ``reset_apb`` and the chip enable of copy 6 stuck
+at 1 by run ``apb``. At the tile, 28 of 30 and 20 of 20 are caught, and the
+runs reach 99.4% of the tile's lines and 98.9% of its branches. The rounding
+of the position product and the floor of the lane residual are caught by run
+``basic`` through plane 6 of case basic. The two survivors are listed in
+section 9.
+
+Every check of the first table of section 4 was seen to fail once, on a
+behavioural model of the block with faults switched in and on test cases with
+corrupted files. The checks of the second table, and the plane start after
+run falls, were seen to fail on copies of the RTL with one fault each, listed
+below.
+
+==================================================  ===============  ===========================================
+Fault                                               Run              Report
+==================================================  ===============  ===========================================
+first ``pclk`` synchronizer stage without reset     ``reset_apb``    the waiting read ends at edge 2
+chip enable of copy 6 tied high                     ``apb``          copy 6 reads the word written to copy 7
+THRESHOLD decoded without address bits 1 and 0      ``apb``          0x009 read and written without ``pslverr``
+GAIN decoded from address bits 5 to 0 alone         ``apb``          0x04C read and written without ``pslverr``
+odd addresses not refused                           ``apb``          0x001 read and written without ``pslverr``
+THRESHOLD written by a refused write                ``apb``          THRESHOLD changed by the unmapped writes
+run's fall ignored while a plane is received        ``run_toggle``   beat 0 taken 237 cycles after run fell, and
+                                                                     two planes after a back-to-back run
+==================================================  ===============  ===========================================
+
+The bench does not exercise shift mode or the scan chains.
 
 8. Own checks
 =============
@@ -240,6 +321,10 @@ Check                          Target                      Seen to fail on
 =============================  ==========================  ===================================================
 four-state check after reset   ``make sim-xcheck``         the collector before ``res_last`` had a reset
 RTL at two lanes               ``make sim-lanes2``         (the same runs as above)
+sequence and counter wrap      ``make sim-wrap``           PLANES and WINDOWS saturating (``make
+                                                           sim-wrap-fault``), a saturating sequence number,
+                                                           a header that repeats 0xFFFF, a counter read
+                                                           whose upper half follows the counter
 tile scan shift                ``make tile-scan-sim``      a flop fed from its own output
 block scan shift               ``make top-scan-sim``       the first flop of chain 12 fed from its own output
 RTL against the placed tile    ``make tile-equiv-rtl``     a netlist with one gate changed
@@ -249,19 +334,60 @@ tile views against extraction  ``make tile-views-check``   one view table shifte
 flat timing of the block       ``make top-flat-timing``    a period of 850 ps, a slow arm to one tile
 =============================  ==========================  ===================================================
 
+The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
+WINDOWS and FRAME_ERRORS at 2\ :sup:`32` cannot be reached by the sign-off
+testbench, so the testbench ``sft_wrap_tb`` (``tb/sft_wrap_tb.sv``) presets
+the counters and both copies of the sequence number through hierarchical
+references, on a falling ``clk`` edge while no plane is in flight. It
+otherwise drives the block only through its ports, and sends planes of one
+beat with ``strip_last`` and two windows each, so that every plane counts a
+framing error. The presets are listed below.
+
+==========================  ===============  ============================================================
+Part                        Preset           Check
+==========================  ===============  ============================================================
+six planes                  sequence 0xFFFC  headers 0xFFFC to 0x0001, and each counter read after each
+                                             plane equals its preset plus its count, across 0xFFFFFFFF
+read swept over the wrap    PLANES and       96 planes, each with one counter read started 0 to 95
+                            FRAME_ERRORS     ``clk`` cycles before its beat is offered. Every value read
+                            0xFFFFFFFF,      is one that the counter held, and each counter is read on
+                            WINDOWS          both sides of its wrap.
+                            0xFFFFFFFE
+==========================  ===============  ============================================================
+
+Both copies of the sequence number are preset to an even value, because bit
+0 selects the strip buffer, the collector bank and the tiles' tag. The run
+passes in the four-state simulator in about 0.7 s (102 planes in 41 µs),
+and in Verilator as well. The sweep reads PLANES 22 times before and 10
+times after its wrap, WINDOWS 26 and 6 times and FRAME_ERRORS 23 and 9
+times. ``make sim-wrap-fault`` copies the RTL into the build folder, makes
+PLANES and WINDOWS saturate at 0xFFFFFFFF, and passes only when the wrap
+testbench fails with its own reports of both counters.
+
 9. Known weaknesses
 ===================
 
 The following are known and not yet answered by a test.
 
-* The last mutant draw left two survivors, which the bars allow: the first
-  stage of the ``pclk`` reset synchronizer without its reset (a release one
-  cycle early is not observed), and a template SRAM's chip enable stuck at 1
-  (an idle read that nothing uses).
+* Two mutants of the tile's draw survive and cannot be caught at the
+  block's ports. The reset term of the clock gate of result FIFO entry 10
+  stuck at 0 only leaves that entry unloaded during reset. The entry is
+  written before it is read, and its stale value reaches the tile's
+  ``chain_out_data`` only while ``chain_out_valid`` is low, which the next
+  tile and the collector ignore. Bit 2 of the reset value of a slot counter
+  inverted gives 4 in place of 0, but every slot counter is set to 0 when its
+  context is loaded, before it is used.
+* The wrap of the sequence number and the counters is tested only by the
+  wrap testbench, with presets through hierarchical references, not by the
+  sign-off testbench and not on the netlists.
+* The new checks of the ``presetn`` release, the copies, the unmapped
+  addresses and the short runs have not yet been run on the netlists.
+* The short runs accept a plane or none, as the specification allows. Each
+  run offers beats throughout and sees one plane, but a block that ignored
+  such a run would pass.
 * Shift mode, ``test_mode`` and the scan chains are exercised only by the
   scan shift simulations, not by this testbench.
-* A run pulse shorter than the synchronizer, unaligned addresses and the
-  wrap of the plane sequence number and the counters are not tested.
+* A run pulse shorter than the synchronizer is not tested.
 * The template loop closes in 17 cycles at two lanes, against 16 at four
   lanes. The limit of 16 cycles holds for the planned four lanes, and the
   tile's assertion checks the loop against each context's own return

@@ -206,6 +206,24 @@ def basic_mix(rng):
     return [a + b for a, b in zip(strips, draft.strips())]
 
 
+def basic_tiles(rng):
+    """Eight copies each of two windows, so that every tile fits both."""
+    strips = [0] * model.STRIPS
+
+    # Seed 21,000 at angle 0, with a slope sum of -65,472 in the first pass.
+    # The position product is then -(2**29) + 2**9, which rounds to 0 and
+    # only just misses the tie at -0.5.
+    near_tie = [410, 820, 2871, 21000, 2135, 820, 410, 262]
+
+    # Strips of -32,768 in all four lanes, where the residual is limited
+    floor = [-32768, -32768, -32768, 24000, 3469, 1031, 469, -32768]
+
+    for index in range(8):
+        strips[16 + 24 * index:24 + 24 * index] = near_tie
+        strips[517 + 24 * index:525 + 24 * index] = floor
+    return strips
+
+
 def basic_full(rng):
     """Seeds on every second strip, the most windows a plane can hold."""
     strips = [0] * model.STRIPS
@@ -218,7 +236,7 @@ def basic():
     rng = random.Random(101)
     planes = [basic_singles(rng), basic_pairs_and_ends(rng), basic_shapes(rng),
               basic_limits(rng), basic_ties(rng), basic_mix(rng),
-              basic_full(rng)]
+              basic_tiles(rng), basic_full(rng)]
     return Case(BASIC_THRESHOLD, stream(planes))
 
 

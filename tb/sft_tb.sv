@@ -93,6 +93,14 @@ module sft_tb;
   bit      run_set   = 1'b0;
   longint  cycle     = 0;
 
+  // Run bit of the register file, which presetn clears at the next pclk
+  // edge, and the one plane that the fit domain may start after it falls
+  localparam longint  RUN_SEEN_CYCLES = 8;
+
+  bit      run_register   = 1'b0;
+  longint  run_fall_cycle = -1;
+  bit      late_start     = 1'b0;
+
   // Fit domain settled out of reset, after the units' two extra stages
   int      fit_up_edges = 0;
   bit      fit_up       = 1'b0;
@@ -462,8 +470,13 @@ module sft_tb;
     if (plane_of_beat[index] < 0 || !beat_opens_plane[index]) begin
       return;
     end
-    if (!run_set) begin
-      fail($sformatf("beat 0 of plane %0d taken while CTRL.run is clear", plane_of_beat[index]));
+    if (!run_register) begin
+      if (late_start && cycle - run_fall_cycle <= RUN_SEEN_CYCLES) begin
+        late_start = 1'b0;
+      end else begin
+        fail($sformatf("beat 0 of plane %0d taken %0d cycles after CTRL.run fell", plane_of_beat[index],
+                       cycle - run_fall_cycle));
+      end
     end
     expected_planes.push_back('{plane: plane_of_beat[index], sequence_number: next_sequence});
     next_sequence++;
@@ -588,6 +601,11 @@ module sft_tb;
     if (!presetn) begin
       apb_up_edges = 0;
       apb_up       = 1'b0;
+      if (run_register) begin
+        run_register   = 1'b0;
+        run_fall_cycle = cycle;
+        late_start     = 1'b1;
+      end
     end else if (apb_up_edges < 2) begin
       apb_up_edges++;
     end else begin
@@ -649,6 +667,7 @@ module sft_tb;
     logic [11:0]   address;
     logic [31:0]   value;
     logic          probe;
+    logic          through_reset;
   } apb_request_t;
 
   typedef enum int {BUS_IDLE, BUS_SETUP, BUS_ACCESS} bus_state_t;
@@ -662,13 +681,25 @@ module sft_tb;
   logic [31:0]   apb_data      [$];
   apb_outcome_t  apb_outcomes  [$];
   real           apb_end_times [$];
+  int            apb_end_edges [$];
+  int            apb_access_cycles [$];
   logic [11:0]   apb_addresses [$];
+  logic          apb_writes [$];
+
+  // Rising pclk edges since the last presetn release
+  int            release_edges = 0;
 
   bus_state_t    bus_state     = BUS_IDLE;
   apb_request_t  bus_request   = '0;
   int            bus_cycles    = 0;
 
   always @(posedge pclk) begin : apb_master
+    if (presetn !== 1'b1) begin
+      release_edges = 0;
+    end else if (release_edges < 1000) begin
+      release_edges++;
+    end
+
     if (apb_random) begin
       psel      <= 1'($urandom);
       penable   <= 1'($urandom);
@@ -681,7 +712,7 @@ module sft_tb;
       // Transfer in progress
       case (bus_state)
         BUS_SETUP: begin
-          if (presetn !== 1'b1 && !bus_request.probe) begin
+          if (presetn !== 1'b1 && !bus_request.probe && !bus_request.through_reset) begin
             end_transfer(APB_ABANDONED, '0);
           end else begin
             penable   <= 1'b1;
@@ -696,7 +727,9 @@ module sft_tb;
               end_transfer(APB_DONE, '0);
             end
           end else if (presetn !== 1'b1) begin
-            end_transfer(APB_ABANDONED, '0);
+            if (!bus_request.through_reset) begin
+              end_transfer(APB_ABANDONED, '0);
+            end
           end else if (pready === 1'b1) begin
             end_transfer(pslverr === 1'b1 ? APB_REFUSED : APB_DONE, prdata);
           end else if (bus_cycles >= APB_WAIT_LIMIT) begin
@@ -710,6 +743,7 @@ module sft_tb;
       if (bus_state == BUS_IDLE) begin
         if (apb_requests.size() != 0) begin
           bus_request = apb_requests.pop_front();
+          bus_cycles  = 0;
           psel      <= 1'b1;
           penable   <= 1'b0;
           pwrite    <= bus_request.write;
@@ -731,19 +765,29 @@ module sft_tb;
       run_set = bus_request.value[0];
       if (run_set) begin
         run_set_cycle = cycle;
+        late_start    = 1'b0;
+      end else if (run_register) begin
+        run_fall_cycle = cycle;
+        late_start     = 1'b1;
       end
+      run_register = run_set;
     end
     apb_outcomes.push_back(outcome);
     apb_data.push_back(data);
     apb_end_times.push_back($realtime);
+    apb_end_edges.push_back(release_edges);
+    apb_access_cycles.push_back(bus_cycles);
     apb_finished++;
     bus_state = BUS_IDLE;
   endfunction
 
   // Transfer queued for the bus, returning its ticket
-  function automatic int apb_post(logic write, logic [11:0] address, logic [31:0] value, bit probe = 1'b0);
-    apb_requests.push_back('{write: write, address: address, value: value, probe: probe});
+  function automatic int apb_post(logic write, logic [11:0] address, logic [31:0] value, bit probe = 1'b0,
+                                  bit through_reset = 1'b0);
+    apb_requests.push_back('{write: write, address: address, value: value, probe: probe,
+                             through_reset: through_reset});
     apb_addresses.push_back(address);
+    apb_writes.push_back(write);
     apb_posted++;
     return apb_posted;
   endfunction
@@ -848,6 +892,37 @@ module sft_tb;
     apb_wait(apb_post(1'b1, REG_CTRL, 32'h1, 1'b1), data, outcome);
   endtask
 
+  // A read waits in its access phase while presetn is low. The release falls
+  // a quarter period after a pclk edge, and the read must end at the third
+  // edge after it, when the register file has been out of reset for a cycle.
+  localparam real  RELEASE_PHASE = 0.25;
+  localparam int   RELEASE_END_EDGE = 3;
+
+  task automatic presetn_with_read_waiting();
+    logic [31:0]   data;
+    apb_outcome_t  outcome;
+    int            ticket;
+
+    @(posedge pclk);
+    #(RELEASE_PHASE * PCLK_PERIOD_NS);
+    fork
+      pulse_resets(1'b0, 1'b1);
+      begin
+        #(PCLK_PERIOD_NS);
+        ticket = apb_post(1'b0, REG_THRESHOLD, '0, 1'b0, 1'b1);
+        apb_wait(ticket, data, outcome);
+      end
+    join
+    if (outcome != APB_DONE || data !== 32'h0) begin
+      fail($sformatf("read of THRESHOLD waiting across the presetn release ended %s with 0x%08h",
+                     outcome.name(), data));
+    end
+    if (apb_end_edges[ticket - 1] != RELEASE_END_EDGE) begin
+      fail($sformatf("read waiting across the presetn release ended at pclk edge %0d after it, expected edge %0d",
+                     apb_end_edges[ticket - 1], RELEASE_END_EDGE));
+    end
+  endtask
+
   // The next transfer starts in the first cycle after the presetn release
   // has passed the two-stage synchronizer
   task automatic wait_apb_release();
@@ -946,6 +1021,62 @@ module sft_tb;
     write_register(REG_TPL_CMD, CMD_READ);
     read_expect(REG_TPL_DATA0, word[31:0],  '1, where);
     read_expect(REG_TPL_DATA1, word[63:32], '1, where);
+  endtask
+
+  // Word of one copy in the test of the copies' own enables
+  function automatic logic [63:0] copy_pattern(int address, int copy);
+    return template_mem[address][63:0] ^ {8{8'(8'h11 * (copy + 1))}};
+  endfunction
+
+  function automatic bit mapped(logic [11:0] address);
+    return address[1:0] == 2'b00 && address <= REG_FRAME_ERRORS;
+  endfunction
+
+  // Compared bits of each register in read-back
+  function automatic logic [31:0] register_mask(int index);
+    case (12'(4 * index))
+      REG_CTRL:     return CTRL_MASK;
+      REG_STATUS:   return STATUS_MASK;
+      REG_TPL_ADDR: return TPL_ADDR_MASK;
+      default:      return '1;
+    endcase
+  endfunction
+
+  // Every access to an unmapped address ends in its first access cycle with
+  // pslverr and zero data. A write carries the complement of the register
+  // that a decoder blind to the offending bits would reach.
+  task automatic walk_unmapped(logic [11:0] addresses [$]);
+    logic [31:0]   held [11];
+    logic [31:0]   value;
+    logic [31:0]   data;
+    apb_outcome_t  outcome;
+    int            alias_index;
+    int            first;
+
+    for (int index = 0; index < 11; index++) begin
+      read_register(12'(4 * index), held[index]);
+    end
+
+    first = apb_posted + 1;
+    foreach (addresses[index]) begin
+      alias_index = int'(addresses[index][5:2]);
+      value       = alias_index < 11 ? ~held[alias_index] : '1;
+      void'(apb_post(1'b0, addresses[index], '0));
+      void'(apb_post(1'b1, addresses[index], value));
+    end
+    for (int ticket = first; ticket < apb_posted + 1; ticket++) begin
+      apb_wait(ticket, data, outcome);
+      if (outcome != APB_REFUSED || data !== 32'h0 || apb_access_cycles[ticket - 1] != 1) begin
+        fail($sformatf("%s of unmapped address 0x%03h ended %s with 0x%08h after %0d access cycles",
+                       apb_writes[ticket - 1] ? "write" : "read", apb_addresses[ticket - 1],
+                       outcome.name(), data, apb_access_cycles[ticket - 1]));
+      end
+    end
+    $display("unmapped addresses: %0d accesses", apb_posted + 1 - first);
+
+    for (int index = 0; index < 11; index++) begin
+      read_expect(12'(4 * index), held[index], register_mask(index), "after the unmapped accesses");
+    end
   endtask
 
   task automatic configure(int slot);
@@ -1180,7 +1311,10 @@ module sft_tb;
   // Register file
   // --------------------------------------------------------------------------
 
+  localparam int  COPIES_ADDRESS = 60;
+
   task automatic run_apb();
+    logic [11:0]  unmapped [$];
     logic [63:0]  pattern;
     logic [63:0]  word;
     logic [31:0]  value;
@@ -1266,6 +1400,31 @@ module sft_tb;
     read_expect(REG_TPL_DATA1, word[63:32], '1, "after write and read");
     check_template_word(0, 3, 17);
 
+    // Each copy written alone at one address, then all read back
+    step = "each copy written alone";
+    for (int copy = 0; copy < 8; copy++) begin
+      pattern = copy_pattern(COPIES_ADDRESS, copy);
+      write_register(REG_TPL_ADDR, {21'h0, 3'(copy), 8'(COPIES_ADDRESS)});
+      write_register(REG_TPL_DATA0, pattern[31:0]);
+      write_register(REG_TPL_DATA1, pattern[63:32]);
+      write_register(REG_TPL_CMD, CMD_WRITE);
+    end
+    for (int copy = 0; copy < 8; copy++) begin
+      pattern = copy_pattern(COPIES_ADDRESS, copy);
+      write_register(REG_TPL_ADDR, {21'h0, 3'(copy), 8'(COPIES_ADDRESS)});
+      write_register(REG_TPL_CMD, CMD_READ);
+      read_expect(REG_TPL_DATA0, pattern[31:0], '1, $sformatf("in copy %0d after each copy was written alone", copy));
+      read_expect(REG_TPL_DATA1, pattern[63:32], '1, $sformatf("in copy %0d after each copy was written alone", copy));
+    end
+    word = template_mem[COPIES_ADDRESS][63:0];
+    write_register(REG_TPL_ADDR, TPL_ALL | COPIES_ADDRESS);
+    write_register(REG_TPL_DATA0, word[31:0]);
+    write_register(REG_TPL_DATA1, word[63:32]);
+    write_register(REG_TPL_CMD, CMD_WRITE);
+    for (int copy = 0; copy < 8; copy++) begin
+      check_template_word(0, copy, COPIES_ADDRESS);
+    end
+
     step = "refused accesses";
     write_refused(REG_STATUS,       32'h7, "(read-only)");
     write_refused(REG_PLANES,       32'h1, "(read-only)");
@@ -1277,6 +1436,29 @@ module sft_tb;
     write_refused(12'h800, 32'h1, "(unmapped)");
     read_refused(12'hFFC, "(unmapped)");
     read_expect(REG_STATUS, 32'h2, STATUS_MASK, "after refused writes");
+
+    // Byte offsets of every register, both ends of the unmapped range and a
+    // walk over the address bits
+    step = "unaligned and unmapped addresses";
+    for (int index = 0; index < 11; index++) begin
+      for (int offset = 1; offset < 4; offset++) begin
+        unmapped.push_back(12'(4 * index + offset));
+      end
+    end
+    unmapped.push_back(12'h02C);
+    unmapped.push_back(12'hFFF);
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      if (!mapped(12'(1 << bit_index))) begin
+        unmapped.push_back(12'(1 << bit_index));
+      end
+      unmapped.push_back(12'hFFF ^ 12'(1 << bit_index));
+      if (bit_index >= 6) begin
+        for (int index = 0; index < 11; index++) begin
+          unmapped.push_back(12'(4 * index) | 12'(1 << bit_index));
+        end
+      end
+    end
+    walk_unmapped(unmapped);
 
     // Fit domain in reset
     step = "accesses during a fit reset";
@@ -1431,12 +1613,8 @@ module sft_tb;
     step       = "presetn inside a plane";
     stop_plane = 2;
     wait_span(ordinal + stop_plane, 128);
-    fork
-      pulse_resets(1'b0, 1'b1);
-      offer_access_in_reset();
-    join
+    presetn_with_read_waiting();
 
-    wait_apb_release();
     step = "first access after presetn";
     check_register_resets("after presetn");
 
@@ -1613,9 +1791,29 @@ module sft_tb;
   // Run cleared and set again
   // --------------------------------------------------------------------------
 
+  // After a short run, at most one plane may have started, and its results
+  // must be sent before the fit domain reads stopped and idle
+  task automatic check_short_run(int planes_before, string when);
+    int  started;
+    repeat (100) @(posedge clk);
+    wait_status(1'b0, 1'b1, 400, when);
+    if (expected_planes.size() != 0) begin
+      fail($sformatf("%0d planes await results when STATUS reads stopped and idle %s",
+                     expected_planes.size(), when));
+    end
+    repeat (500) @(posedge clk);
+    started = planes_since_reset - planes_before;
+    $display("planes started %s: %0d", when, started);
+    if (started > 1) begin
+      fail($sformatf("%0d planes started %s, at most one may", started, when));
+    end
+  endtask
+
   task automatic run_run_toggle();
     int  first;
     int  last;
+    int  planes_before;
+    int  tickets [2];
 
     load_case("basic");
     load_case("random");
@@ -1656,6 +1854,29 @@ module sft_tb;
     void'(queue_case(1));
     set_run(1'b1);
     finish_case(1);
+
+    // Run high for two pclk cycles
+    step          = "run set and cleared back to back";
+    planes_before = planes_since_reset;
+    void'(queue_planes(1, 0, 2));
+    tickets[0] = apb_post(1'b1, REG_CTRL, 32'h1);
+    tickets[1] = apb_post(1'b1, REG_CTRL, 32'h0);
+    check_write(tickets[0]);
+    check_write(tickets[1]);
+    check_short_run(planes_before, "after run was set and cleared back to back");
+
+    // Run high for one pclk cycle, then cleared by presetn
+    step          = "run set just before presetn";
+    planes_before = planes_since_reset;
+    tickets[0]    = apb_post(1'b1, REG_CTRL, 32'h1);
+    wait (apb_finished >= tickets[0]);
+    #(RELEASE_PHASE * PCLK_PERIOD_NS);
+    pulse_resets(1'b0, 1'b1);
+    check_write(tickets[0]);
+    wait_apb_release();
+    check_register_resets("after presetn");
+    check_short_run(planes_before, "after run was set in the last pclk cycle before presetn");
+    check_counters("after the short runs");
   endtask
 
   // ==========================================================================
