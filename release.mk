@@ -48,5 +48,7 @@ handoff: tile-views tile-gds top-views top-gds
 # then the project's own checks of both levels
 signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
          tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
-         sim-xcheck sim-lanes2 tile-floorplan-check top-floorplan-check handoff
+         sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
+         floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
+         tile-equiv-rtl handoff
 	@echo "signoff: every level and check ran"
