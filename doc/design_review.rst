@@ -90,3 +90,35 @@ S5    After ``rst_n`` alone in mid-plane, the tail of      high      When run is
 S6    Both strip buffers were oriented with their pins     medium    The west strip buffer is placed MY and the east one    floorplan check in ``make ci``
       away from the peak finder.                                     R0, so both pin edges face it.
 ====  ===================================================  ========  =====================================================  ==========================================
+
+4. Closure review
+=================
+
+A reading of the signed-off design before hand-off found the rules below
+missing or too loose in the specification. Each was fixed in the
+ypsilanti-SFT Interface Specification and given a test. No case failed on
+the RTL, and no RTL was changed for them.
+
+====  ===================================================  ========  =====================================================  ==========================================
+No.   Failing case                                         Severity  Fix                                                    Covered by
+====  ===================================================  ========  =====================================================  ==========================================
+C1    A ``pclk`` reset synchronizer whose first stage      medium    The register file leaves reset at the second rising    run ``reset_apb``: a read waiting
+      kept its value through ``presetn`` released the                ``pclk`` edge after the release, and a waiting         through the release ends at the third
+      register file one edge early, and no rule said                 access ends at the third (section 4.2).                edge, which kills the mutant
+      which edge is the first.
+C2    A template SRAM's chip enable stuck at 1 took        medium    A copy is enabled only for its tile's row reads and    run ``apb``: a word written to each
+      every APB write to any copy, because the write                 for TPL_CMD accesses to it, and a write to one copy    copy alone is read back from each,
+      enable is shared, and no rule said when the                    leaves the other seven unchanged (section 6.5).        which kills the mutant
+      enable may be high.
+C3    An address with a low bit set, such as 0x009,        low       Only the eleven word addresses are in the map, and     run ``apb``: a read and a write at 242
+      could alias THRESHOLD without breaking any                     every other address ends in its first access cycle     unmapped addresses, with the registers
+      stated rule.                                                   with ``pslverr``, reads zero and changes nothing       read back
+                                                                     (sections 6.2 and 6.3).
+C4    A counter that saturated at 0xFFFFFFFF, or a read    low       The counters and the plane sequence number count       ``make sim-wrap``, which fails on
+      that mixed two halves of a wrapping count, met                 modulo their width, and a read returns one value the   saturating counters
+      the register description.                                      counter held (sections 6.2 and 7.2).                   (``make sim-wrap-fault``)
+C5    After ``run`` set and cleared back to back, or set   medium    At most one plane starts, it is received and sent,     run ``run_toggle``
+      just before ``presetn``, the ``clk`` domain could              and no second plane starts (section 8).
+      start a plane after the bench's copy of ``run``
+      had fallen, and no rule allowed or forbade it.
+====  ===================================================  ========  =====================================================  ==========================================
