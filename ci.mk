@@ -25,8 +25,8 @@ ci-model:
 # ------------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) run signoff/sft_tile.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_tile
-	$(SIGNOFF) run signoff/sft_top.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_top
+	$(SIGNOFF) run -j $(THREADS) signoff/sft_tile.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_tile
+	$(SIGNOFF) run -j $(THREADS) signoff/sft_top.toml --only $(CI_GROUPS) --out $(SIGNOFF_CI)/sft_top
 
 # ------------------------------------------------------------------------------
 # Layout through placement
