@@ -307,7 +307,10 @@ run's fall ignored while a plane is received        ``run_toggle``   beat 0 take
                                                                      two planes after a back-to-back run
 ==================================================  ===============  ===========================================
 
-The bench does not exercise shift mode or the scan chains.
+The checks of the second table also pass on the synthesized and final
+netlists of both levels, from three random starts and from all ones, in the
+gate-level runs of the sign-off of run 024. The bench does not exercise
+shift mode or the scan chains.
 
 8. Own checks
 =============
@@ -332,6 +335,12 @@ floorplan and scan targets     ``make ci``                 turned strip buffers,
                                                            result pin on the south edge
 tile views against extraction  ``make tile-views-check``   one view table shifted by 10 ps
 flat timing of the block       ``make top-flat-timing``    a period of 850 ps, a slow arm to one tile
+final stage checks             ``make tile-final-faults``  a cut chain and a wire across signal wires in the
+                               ``make top-final-faults``   tile, a cell off its domain, a stage and an arm
+                                                           changed in the block
+ECO repair                     ``make tile-eco-fault``     a report of a copied-through layout, failing checks
+                               ``make top-eco-fault``      left after repair, routing violations, an empty
+                                                           report (run 023)
 =============================  ==========================  ===================================================
 
 The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
@@ -380,15 +389,13 @@ The following are known and not yet answered by a test.
 * The wrap of the sequence number and the counters is tested only by the
   wrap testbench, with presets through hierarchical references, not by the
   sign-off testbench and not on the netlists.
-* The new checks of the ``presetn`` release, the copies, the unmapped
-  addresses and the short runs have not yet been run on the netlists.
 * The short runs accept a plane or none, as the specification allows. Each
   run offers beats throughout and sees one plane, but a block that ignored
   such a run would pass.
 * Shift mode, ``test_mode`` and the scan chains are exercised only by the
   scan shift simulations, not by this testbench.
 * A run pulse shorter than the synchronizer is not tested.
-* The template loop closes in 17 cycles at two lanes, against 16 at four
-  lanes. The limit of 16 cycles holds for the planned four lanes, and the
-  tile's assertion checks the loop against each context's own return
-  interval, which is 32 cycles at two lanes.
+* The template loop closes in 17 cycles at two lanes and misses its limit
+  of 16 cycles by one. The planned four lanes close it in 15. The tile's
+  assertion checks the loop against each context's own return interval,
+  which is 32 cycles at two lanes, so it passes at two lanes too.
