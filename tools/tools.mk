@@ -20,6 +20,12 @@ LAYOUT_TOOL   := laypnr
 LAYOUT         = $(LAYOUT_TOOL) -no_splash -exit
 LAYOUT_VERSION := $(LAYOUT_TOOL) -version
 
+# $(call layout_log_problems,LOG) prints the warnings and errors of a run.
+# STA-3793 is accepted: at the block the south tiles' chain inputs are tied
+# low and scan_en is held by the mode, so a tile's view sees constants that
+# its netlist would carry through, and its arcs stay pessimistic.
+layout_log_problems = grep -E '^\[(WARNING|ERROR)|^Error' $(1) | grep -v -e '\[WARNING STA-3793\]'
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
