@@ -16,7 +16,7 @@ VIEW_FAULT_PIN := tpl_data[5]
 
 # $(call measure_view,CORNER) times the tile's netlist with its SPEF and the
 # SDC that the corner's view was written from
-measure_view = VIEW_CORNER=$(1) VIEW_NETLIST=$(TILE_VIEWS)/sft_tile.v \
+measure_view = VIEW_DESIGN=sft_tile VIEW_FREE_PORTS=scan_en VIEW_CORNER=$(1) VIEW_NETLIST=$(TILE_VIEWS)/sft_tile.v \
   VIEW_SDC=$(TILE_VIEWS)/views.$(1).sdc VIEW_SPEF=$(TILE_VIEWS)/sft_tile.$(1).spef \
   VIEW_TIMING=$(VIEW_CHECK)/$(1).tsv $(LAYOUT) scripts/check_views.tcl
 
@@ -43,7 +43,7 @@ tile-views-check-fault: tile-views-check
 	  echo "  shifted table: the comparison passed, the check missed the fault"; exit 1; \
 	fi
 	@grep -e 'over 5 ps' -e 'passed, ' $(VIEW_CHECK)/fault/compare.rpt | sed 's/^/    /'
-	@awk '$$2 == "$(VIEW_FAULT_PIN)" && $$3 == "setup" && /over/ { found = 1 } END { exit !found }' \
+	@awk '$$2 == "$(VIEW_FAULT_PIN)" && $$4 == "setup" && /over/ { found = 1 } END { exit !found }' \
 	  $(VIEW_CHECK)/fault/compare.rpt
 	@grep -q ' passed, 1 failed$$' $(VIEW_CHECK)/fault/compare.rpt
 

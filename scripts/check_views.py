@@ -28,6 +28,7 @@ TABLES = {
     ("early", "rise"): "cell_rise",
     ("early", "fall"): "cell_fall",
 }
+DELAY_TYPES = ("rising_edge", "combinational")
 
 
 # ----------------------------------------------------------------------------
@@ -142,8 +143,9 @@ def bus_pins(group):
             yield from bus_pins(child)
 
 
-# Clock-to-output arcs come in two groups, the early times in the one with
-# an sdf_cond
+# Delay arcs come in two groups, the early times in the one with an
+# sdf_cond. A combinational arc has a group for each sense, and the worst of
+# them is taken.
 def read_view(path):
     library = parse_liberty(path.read_text()).children("library")[0]
     templates = {group.args[0]: group for group in library.children("lu_table_template")}
@@ -154,17 +156,17 @@ def read_view(path):
         name = pin.args[0]
         capacitance[name] = float(pin.attributes.get("capacitance", 0.0))
         for timing in pin.children("timing"):
-            timing_type = timing.attributes.get("timing_type")
-            if timing_type not in TIMING_TYPES.values():
-                continue
+            timing_type = timing.attributes.get("timing_type", "combinational")
+            related = timing.attributes.get("related_pin", "")
             for (arc, edge), table_name in TABLES.items():
-                if TIMING_TYPES[arc] != timing_type:
-                    continue
-                if timing_type == "rising_edge" and (arc == "early") != ("sdf_cond" in timing.attributes):
+                if timing_type in DELAY_TYPES:
+                    if arc not in ("late", "early") or (arc == "early") != ("sdf_cond" in timing.attributes):
+                        continue
+                elif TIMING_TYPES[arc] != timing_type:
                     continue
                 tables = timing.children(table_name)
                 if tables:
-                    arcs[(name, arc, edge)] = Table(tables[0], templates)
+                    arcs.setdefault((name, related, arc, edge), []).append(Table(tables[0], templates))
     return arcs, capacitance
 
 
@@ -190,33 +192,40 @@ def read_timing(path):
     header = lines[0].split("\t")
     for line in lines[1:]:
         row = dict(zip(header, line.split("\t")))
-        key = (row["port"], row["arc"], row["edge"])
+        key = (row["port"], row["related"], row["arc"], row["edge"])
         point = (float(row["slew_ps"]), float(row["load_ff"]))
         measured.setdefault(key, {})[point] = float(row["value_ps"])
     return measured
 
 
-def view_value(table, arc, slew, load, pin_capacitance, derates):
+def view_value(tables, arc, slew, load, pin_capacitance, derates):
     if arc in ("setup", "hold"):
-        return table.lookup(related_pin_transition=slew, constrained_pin_transition=slew)
-    # The block's timer counts the tile pin's own capacitance into the load
+        return max(table.lookup(related_pin_transition=slew, constrained_pin_transition=slew) for table in tables)
+    # The block's timer counts the view pin's own capacitance into the load
     total = load + pin_capacitance
-    value = table.lookup(input_net_transition=slew, total_output_net_capacitance=total)
+    values = [table.lookup(input_net_transition=slew, total_output_net_capacitance=total) for table in tables]
+    value = min(values) if arc == "early" else max(values)
     return value * derates[arc]
 
 
-def compare_corner(corner, lib_path, sdc_path, timing_path):
+# Ports whose bound the view cannot hold (a maximum delay of the SDC) are
+# named with their reason, and their arcs are listed but not compared
+def compare_corner(corner, lib_path, sdc_path, timing_path, unmodelled):
     arcs, capacitance = read_view(lib_path)
     measured = read_timing(timing_path)
     derates = cell_derates(sdc_path)
     results = []
     for key in sorted(set(arcs) | set(measured)):
-        port, arc, edge = key
+        port, related, arc, edge = key
+        if port in unmodelled:
+            side = "layout" if key in measured else "view"
+            results.append((corner, port, related, arc, edge, None, None, None, f"only in the {side}: {unmodelled[port]}"))
+            continue
         if key not in arcs:
-            results.append((corner, port, arc, edge, None, None, None, "missing in the view"))
+            results.append((corner, port, related, arc, edge, None, None, None, "missing in the view"))
             continue
         if key not in measured:
-            results.append((corner, port, arc, edge, None, None, None, "not timed in the layout"))
+            results.append((corner, port, related, arc, edge, None, None, None, "not timed in the layout"))
             continue
         worst = None
         for (slew, load), value in measured[key].items():
@@ -226,25 +235,36 @@ def compare_corner(corner, lib_path, sdc_path, timing_path):
                 worst = (value, expected, error, slew, load)
         value, expected, error, slew, load = worst
         status = "" if abs(error) <= LIMIT_PS else f"over {LIMIT_PS:g} ps at {slew:g} ps, {load:g} fF"
-        results.append((corner, port, arc, edge, value, expected, error, status))
+        results.append((corner, port, related, arc, edge, value, expected, error, status))
     return results
 
 
+def failed(result):
+    return bool(result[8]) and not result[8].startswith("only in the")
+
+
 def print_report(results, rows):
-    print(f"{'corner':6s} {'port':28s} {'arc':6s} {'edge':5s} {'layout_ps':>10s} {'view_ps':>10s} {'error_ps':>9s}  note")
+    print(f"{'corner':6s} {'port':24s} {'related':14s} {'arc':6s} {'edge':5s} {'layout_ps':>10s} {'view_ps':>10s} "
+          f"{'error_ps':>9s}  note")
     for corner in dict.fromkeys(result[0] for result in results):
         ranked = sorted((result for result in results if result[0] == corner),
-                        key=lambda result: -1.0 if result[6] is None else abs(result[6]), reverse=True)
-        shown = [result for result in ranked if result[7]] or ranked[:rows]
-        for corner_name, port, arc, edge, value, expected, error, status in shown:
+                        key=lambda result: -1.0 if result[7] is None else abs(result[7]), reverse=True)
+        shown = [result for result in ranked if result[8]]
+        shown += [result for result in ranked if not result[8]][:rows]
+        for corner_name, port, related, arc, edge, value, expected, error, status in shown:
             if error is None:
-                print(f"{corner_name:6s} {port:28s} {arc:6s} {edge:5s} {'':>10s} {'':>10s} {'':>9s}  {status}")
+                print(f"{corner_name:6s} {port:24s} {related:14s} {arc:6s} {edge:5s} {'':>10s} {'':>10s} {'':>9s}  {status}")
             else:
-                print(f"{corner_name:6s} {port:28s} {arc:6s} {edge:5s} {value:10.1f} {expected:10.1f} "
+                print(f"{corner_name:6s} {port:24s} {related:14s} {arc:6s} {edge:5s} {value:10.1f} {expected:10.1f} "
                       f"{error:+9.1f}  {status}")
         arcs = [result for result in results if result[0] == corner]
-        errors = [abs(result[6]) for result in arcs if result[6] is not None]
-        print(f"{corner:6s} {len(arcs)} arcs, worst error {max(errors, default=0.0):.1f} ps")
+        errors = [(abs(result[7]), result) for result in arcs if result[7] is not None]
+        if errors:
+            size, worst = max(errors, key=lambda item: item[0])
+            print(f"{corner:6s} {len(arcs)} arcs, worst error {size:.1f} ps ({worst[1]} from {worst[2]}, "
+                  f"{worst[3]} {worst[4]})")
+        else:
+            print(f"{corner:6s} {len(arcs)} arcs, none compared")
         print()
 
 
@@ -295,6 +315,7 @@ def main():
     compare.add_argument("--corner", nargs=4, action="append", required=True,
                          metavar=("NAME", "LIB", "SDC", "TIMING"))
     compare.add_argument("--rows", type=int, default=5)
+    compare.add_argument("--unmodelled", nargs=2, action="append", default=[], metavar=("PORT", "REASON"))
 
     shift = commands.add_parser("shift")
     shift.add_argument("source", type=Path)
@@ -316,12 +337,14 @@ def main():
                 print(f"FAIL  {name}: {path} is missing")
                 print("0 passed, 1 failed")
                 return 1
-        results += compare_corner(name, Path(lib), Path(sdc), Path(timing))
+        results += compare_corner(name, Path(lib), Path(sdc), Path(timing), dict(args.unmodelled))
 
     print_report(results, args.rows)
-    failed = sum(1 for result in results if result[7])
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed or not results else 0
+    failures = sum(1 for result in results if failed(result))
+    listed = sum(1 for result in results if result[8] and not failed(result))
+    summary = f"{len(results) - failures - listed} passed, {failures} failed"
+    print(summary + (f", {listed} listed without comparison" if listed else ""))
+    return 1 if failures or not results else 0
 
 
 if __name__ == "__main__":
