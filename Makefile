@@ -217,6 +217,9 @@ tile-routed-picture: $(TILE)/routed.png
 
 TILE_SIGNOFF := signoff/sft_tile.toml
 
+# --release applies the release bars, at which nothing may be open
+SIGNOFF_FLAGS ?=
+
 # The placed netlist, scan flops and repairs included, is proved against the
 # synthesized one with scan_en held low
 tile-place-equiv: $(TILE)/detail_place.odb
@@ -224,7 +227,7 @@ tile-place-equiv: $(TILE)/detail_place.odb
 
 # A whole run takes minutes, so it is best started in the background
 tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
-	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
 
 # The final netlist against the synthesized one, with scan_en held low and
 # the stitched scan outputs left out
@@ -328,6 +331,7 @@ tile-eco-fault: $(TILE)/route.odb
 include ci.mk
 include ci_checks.mk
 include release.mk
+include handoff.mk
 
 # ==============================================================================
 # Help

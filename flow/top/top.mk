@@ -191,7 +191,7 @@ top-early: $(TOP)/detail_place.odb
 # A whole run takes long and needs the tile's own run to have passed, so it
 # is best started in the background
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds
-	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --out $(BUILD)/signoff/sft_top
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TOP_SIGNOFF) --out $(BUILD)/signoff/sft_top
 
 top-clean:
 	rm -rf $(TOP)

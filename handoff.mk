@@ -1,0 +1,211 @@
+# ==============================================================================
+# handoff.mk : hand-off views, manifest and their read-back
+# ==============================================================================
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_CHECK := $(CHECKS)/handoff
+HANDOFF_TILE  := $(HANDOFF)/sft_tile
+HANDOFF_TOP   := $(HANDOFF)/sft_top
+
+.PHONY: handoff handoff-check handoff-check-fault doc-pins
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+HANDOFF_INPUTS := $(TILE)/final.gds $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft_tile.v \
+                  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib $(TILE_VIEWS)/sft_tile.$(corner).spef) \
+                  $(TOP)/final.gds $(TOP)/final.v $(TOP_VIEWS)/sft_top.lef \
+                  $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/sft_top.$(corner).lib) \
+                  $(wildcard constraints/sft_tile.*.sdc constraints/sft_top.*.sdc)
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels,
+# and the checksums of every file
+$(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
+	cp $(TILE)/final.gds $(HANDOFF_TILE)/sft_tile.gds
+	cp $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft_tile.v constraints/sft_tile.func.sdc constraints/sft_tile.shift.sdc \
+	  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib $(TILE_VIEWS)/sft_tile.$(corner).spef) \
+	  $(HANDOFF_TILE)/
+	cp $(TOP)/final.gds $(HANDOFF_TOP)/sft_top.gds
+	cp $(TOP)/final.v $(HANDOFF_TOP)/sft_top.v
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP)/final.$(corner).spef $(HANDOFF_TOP)/sft_top.$(corner).spef;)
+	cp $(TOP_VIEWS)/sft_top.lef constraints/sft_top.func.sdc constraints/sft_top.shift.sdc \
+	  $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/sft_top.$(corner).lib) $(HANDOFF_TOP)/
+	cd $(HANDOFF) && find . -type f ! -name 'manifest.sha256*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256.new
+	mv $(HANDOFF)/manifest.sha256.new $@
+	@sed 's/^/    /' $@
+
+handoff: $(HANDOFF)/manifest.sha256
+
+# ------------------------------------------------------------------------------
+# Block views against the routed block
+# ------------------------------------------------------------------------------
+
+# The block is timed flat from the hand-off files, with the tile's netlist
+# and SPEF in each tile instance, from the SDC that the views were written
+# from, which is the functional one without its driving cell
+handoff_measure = VIEW_DESIGN=sft_top VIEW_CORNER=$(1) VIEW_NETLIST=$(HANDOFF_TOP)/sft_top.v \
+  VIEW_SDC=$(HANDOFF_CHECK)/views.sdc VIEW_SPEF=$(HANDOFF_TOP)/sft_top.$(1).spef \
+  VIEW_TILE_NETLIST=$(HANDOFF_TILE)/sft_tile.v VIEW_TILE_SPEF=$(HANDOFF_TILE)/sft_tile.$(1).spef \
+  VIEW_TIMING=$(HANDOFF_CHECK)/views.$(1).tsv $(LAYOUT) scripts/check_views.tcl
+
+$(HANDOFF_CHECK)/views.sdc: $(HANDOFF)/manifest.sha256
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(HANDOFF_TOP)/sft_top.func.sdc > $@
+
+$(HANDOFF_CHECK)/views.%.tsv: $(HANDOFF)/manifest.sha256 $(HANDOFF_CHECK)/views.sdc scripts/check_views.tcl
+	$(call run_logged,$(HANDOFF_CHECK)/views.$*.log,$(call handoff_measure,$*))
+
+# The resets are asynchronous and bounded by a maximum delay in the SDC,
+# which a Liberty arc cannot hold. The view has the recovery check of each
+# synchronizer's first stage in its place.
+handoff_unmodelled = \
+  --unmodelled rst_n "asynchronous reset, bounded by set_max_delay" \
+  --unmodelled presetn "asynchronous reset, bounded by set_max_delay"
+
+handoff_view_args = $(foreach corner,$(TOP_CORNERS), \
+  --corner $(corner) $(HANDOFF_TOP)/sft_top.$(corner).lib $(HANDOFF_CHECK)/views.sdc $(HANDOFF_CHECK)/views.$(corner).tsv) \
+  $(handoff_unmodelled)
+
+$(HANDOFF_CHECK)/views.rpt: $(foreach corner,$(TOP_CORNERS),$(HANDOFF_CHECK)/views.$(corner).tsv) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py compare $(handoff_view_args) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -e 'arcs, worst' -e 'passed, ' $@ | sed 's/^/    /'
+
+# ------------------------------------------------------------------------------
+# Abstracts against the final layouts
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_CHECK)/lef.sft_top.rpt: $(HANDOFF)/manifest.sha256 scripts/check_lef_def.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_lef_def.py --lef $(HANDOFF_TOP)/sft_top.lef --def $(TOP)/final.def \
+	  --keepout-layers M1,M2,M3,M4,M5,M6,M7 > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@ | sed 's/^/    /'
+
+$(HANDOFF_CHECK)/lef.sft_tile.rpt: $(HANDOFF)/manifest.sha256 scripts/check_lef_def.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_lef_def.py --lef $(HANDOFF_TILE)/sft_tile.lef --def $(TILE)/final.def \
+	  > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@ | sed 's/^/    /'
+
+# ------------------------------------------------------------------------------
+# Netlist, SPEF and SDC read together
+# ------------------------------------------------------------------------------
+
+# $(call handoff_read,LEVEL,MODE,CORNER,NETLIST,SPEF,SDC,LOG) reads one set
+# of a level's views as an integrator would
+handoff_read = READ_DESIGN=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_NETLIST=$(4) READ_SPEF=$(5) \
+  READ_SDC=$(6) READ_LOG=$(7) READ_LEFS="$(if $(filter sft_top,$(1)),$(HANDOFF_TILE)/sft_tile.lef)" \
+  READ_MACRO_LIBS="$(if $(filter sft_top,$(1)),$(HANDOFF_TILE)/sft_tile.$(3).lib)" \
+  $(LAYOUT) scripts/read_views.tcl > $(7) 2>&1
+
+# Any warning of the timer (an object that the SDC or SPEF names and the
+# netlist lacks, a cell without a view) fails the read, except those that
+# tools/tools.mk lists with their reasons
+define handoff_read_rule
+$(HANDOFF_CHECK)/read.$(1).$(2).$(3).log: $(HANDOFF)/manifest.sha256 scripts/read_views.tcl
+	@mkdir -p $$(@D)
+	@echo "  read $(1) $(2) $(3)"
+	@$$(call handoff_read,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).$(3).spef,$(HANDOFF)/$(1)/$(1).$(2).sdc,$$@.new) \
+	  || { tail -20 $$@.new; exit 1; }
+	@if $$(call layout_log_problems,$$@.new); then echo "    warnings in $$@.new"; exit 1; fi
+	@grep -e '^read $(1)' -e '^ports without' $$@.new | sed 's/^/    /'
+	@mv $$@.new $$@
+endef
+
+HANDOFF_READS := $(foreach mode,func shift,$(foreach corner,$(TILE_CORNERS),sft_tile.$(mode).$(corner) sft_top.$(mode).$(corner)))
+
+$(foreach read,$(HANDOFF_READS),$(eval $(call handoff_read_rule,$(word 1,$(subst ., ,$(read))),$(word 2,$(subst ., ,$(read))),$(word 3,$(subst ., ,$(read))))))
+
+# ------------------------------------------------------------------------------
+# Pin table of the integration notes
+# ------------------------------------------------------------------------------
+
+doc-pins: $(HANDOFF)/manifest.sha256
+	$(PYTHON) scripts/lef_pins.py --lef $(HANDOFF_TOP)/sft_top.lef --liberty $(HANDOFF_TOP)/sft_top.ss.lib \
+	  --out doc/integration_pins.rst
+
+$(HANDOFF_CHECK)/pins.rpt: $(HANDOFF)/manifest.sha256 scripts/lef_pins.py doc/integration_pins.rst
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/lef_pins.py --lef $(HANDOFF_TOP)/sft_top.lef --liberty $(HANDOFF_TOP)/sft_top.ss.lib \
+	  --out doc/integration_pins.rst --check > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+
+HANDOFF_REPORTS := $(HANDOFF_CHECK)/views.rpt $(HANDOFF_CHECK)/lef.sft_top.rpt $(HANDOFF_CHECK)/lef.sft_tile.rpt \
+                   $(foreach read,$(HANDOFF_READS),$(HANDOFF_CHECK)/read.$(read).log) $(HANDOFF_CHECK)/pins.rpt
+
+handoff-check: $(HANDOFF_REPORTS)
+	@cd $(HANDOFF) && sha256sum --quiet -c manifest.sha256
+	@echo "handoff-check: views, abstracts, timer reads and pin table agree with the layouts"
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+
+HANDOFF_FAULTS    := $(HANDOFF_CHECK)/fault
+HANDOFF_FAULT_PIN := strip_data[5]
+
+# $(call handoff_read_fails,SPEF,SDC,LOG) succeeds only when reading the
+# block's views with the given SPEF and SDC fails or warns
+handoff_read_fails = { ! $(call handoff_read,sft_top,func,ss,$(HANDOFF_TOP)/sft_top.v,$(1),$(2),$(3)) \
+  || $(call layout_log_problems,$(3)) > /dev/null; }
+
+# A shifted setup table in the slow view, a moved pin and a dropped
+# obstruction layer in the LEF, a net renamed in the SPEF and a port misspelt
+# in the SDC must each fail the read-back
+handoff-check-fault: $(HANDOFF_REPORTS)
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) scripts/check_views.py shift $(HANDOFF_TOP)/sft_top.ss.lib $(HANDOFF_FAULTS)/sft_top.ss.lib \
+	  --pin '$(HANDOFF_FAULT_PIN)' --arc setup --edge rise --ps 10 | sed 's/^/    /'
+	@if $(PYTHON) scripts/check_views.py compare --corner ss $(HANDOFF_FAULTS)/sft_top.ss.lib \
+	    $(HANDOFF_CHECK)/views.sdc $(HANDOFF_CHECK)/views.ss.tsv $(handoff_unmodelled) > $(HANDOFF_FAULTS)/views.rpt; then \
+	  echo "  shifted table: the comparison passed, the check missed the fault"; exit 1; \
+	fi
+	@awk '$$2 == "$(HANDOFF_FAULT_PIN)" && $$4 == "setup" && /over/ { found = 1 } END { exit !found }' $(HANDOFF_FAULTS)/views.rpt
+	@grep -q ' passed, 1 failed' $(HANDOFF_FAULTS)/views.rpt
+	@echo "  shifted table: $$(grep ' passed, ' $(HANDOFF_FAULTS)/views.rpt)"
+	@sed '0,/^\*1 /s/^\*1 \(.*\)$$/*1 \1_renamed/' $(HANDOFF_TOP)/sft_top.ss.spef > $(HANDOFF_FAULTS)/sft_top.ss.spef
+	@if ! $(call handoff_read_fails,$(HANDOFF_FAULTS)/sft_top.ss.spef,$(HANDOFF_TOP)/sft_top.func.sdc,$(HANDOFF_FAULTS)/spef.log); then \
+	  echo "  renamed net: the read passed, the check missed the fault"; exit 1; \
+	fi
+	@echo "  renamed net: $$($(call layout_log_problems,$(HANDOFF_FAULTS)/spef.log) | head -1)"
+	@sed 's/get_ports res_ready\]/get_ports res_reddy]/' $(HANDOFF_TOP)/sft_top.func.sdc > $(HANDOFF_FAULTS)/sft_top.func.sdc
+	@! cmp -s $(HANDOFF_TOP)/sft_top.func.sdc $(HANDOFF_FAULTS)/sft_top.func.sdc
+	@if ! $(call handoff_read_fails,$(HANDOFF_TOP)/sft_top.ss.spef,$(HANDOFF_FAULTS)/sft_top.func.sdc,$(HANDOFF_FAULTS)/sdc.log); then \
+	  echo "  misspelt port: the read passed, the check missed the fault"; exit 1; \
+	fi
+	@echo "  misspelt port: $$($(call layout_log_problems,$(HANDOFF_FAULTS)/sdc.log) | head -1)"
+	@$(PYTHON) scripts/check_lef_def.py damage --lef $(HANDOFF_TOP)/sft_top.lef --out $(HANDOFF_FAULTS)/moved.lef \
+	  --move-pin clk --dx 0.1 --dy 0 | sed 's/^/    /'
+	@if $(PYTHON) scripts/check_lef_def.py --lef $(HANDOFF_FAULTS)/moved.lef --def $(TOP)/final.def \
+	    --keepout-layers M1,M2,M3,M4,M5,M6,M7 > $(HANDOFF_FAULTS)/moved.rpt; then \
+	  echo "  moved pin: the check passed, it missed the fault"; exit 1; \
+	fi
+	@grep -q '^FAIL  pins' $(HANDOFF_FAULTS)/moved.rpt
+	@echo "  moved pin: $$(grep '^FAIL' $(HANDOFF_FAULTS)/moved.rpt | head -1)"
+	@$(PYTHON) scripts/check_lef_def.py damage --lef $(HANDOFF_TOP)/sft_top.lef --out $(HANDOFF_FAULTS)/dropped.lef \
+	  --drop-obs M3 | sed 's/^/    /'
+	@if $(PYTHON) scripts/check_lef_def.py --lef $(HANDOFF_FAULTS)/dropped.lef --def $(TOP)/final.def \
+	    --keepout-layers M1,M2,M3,M4,M5,M6,M7 > $(HANDOFF_FAULTS)/dropped.rpt; then \
+	  echo "  dropped obstruction: the check passed, it missed the fault"; exit 1; \
+	fi
+	@grep -q '^FAIL  keepout' $(HANDOFF_FAULTS)/dropped.rpt
+	@echo "  dropped obstruction: $$(grep '^FAIL' $(HANDOFF_FAULTS)/dropped.rpt | tr '\n' ' ')"
+	@cp doc/integration_pins.rst $(HANDOFF_FAULTS)/pins.rst
+	@sed -i '0,/^south  scan_in\[3:0\]  /s/102.492/102.500/' $(HANDOFF_FAULTS)/pins.rst
+	@! cmp -s doc/integration_pins.rst $(HANDOFF_FAULTS)/pins.rst
+	@if $(PYTHON) scripts/lef_pins.py --lef $(HANDOFF_TOP)/sft_top.lef --liberty $(HANDOFF_TOP)/sft_top.ss.lib \
+	    --out $(HANDOFF_FAULTS)/pins.rst --check > $(HANDOFF_FAULTS)/pins.rpt; then \
+	  echo "  edited pin table: the check passed, it missed the fault"; exit 1; \
+	fi
+	@echo "  edited pin table: $$(head -1 $(HANDOFF_FAULTS)/pins.rpt)"
+	@echo "handoff-check-fault: every damaged view failed the read-back"

@@ -1,0 +1,114 @@
+# ==============================================================================
+# read_views.tcl : hand-off netlist, SPEF and SDC read together
+# ==============================================================================
+
+source flow/common/platform.tcl
+
+set_thread_count $threads
+
+set design   $::env(READ_DESIGN)
+set corner   $::env(READ_CORNER)
+set mode     $::env(READ_MODE)
+set netlist  $::env(READ_NETLIST)
+set spef     $::env(READ_SPEF)
+set sdc      $::env(READ_SDC)
+set macro_libs [expr {[info exists ::env(READ_MACRO_LIBS)] ? $::env(READ_MACRO_LIBS) : ""}]
+set macro_lefs [expr {[info exists ::env(READ_LEFS)] ? $::env(READ_LEFS) : ""}]
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "CHECK FAILED: $text"
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+foreach file [concat [liberty_files $corner] [sram_liberty_files] $macro_libs] {
+  read_liberty $file
+}
+foreach file [concat [list $tech_lef] $cell_lefs $sram_lefs $macro_lefs] {
+  read_lef $file
+}
+read_verilog $netlist
+link_design $design
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# A net that drives no input (an unused output) may lack parasitics, and
+# every other net must have them
+set report [file rootname $::env(READ_LOG)].annotation.rpt
+report_parasitic_annotation -report_unannotated > $report
+set channel [open $report]
+set bare {}
+foreach line [lrange [split [read $channel] \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    lappend bare $name
+    continue
+  }
+  # An unconnected pin has the net NULL
+  set net [get_nets -quiet -of_objects $object]
+  if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $name
+  }
+}
+close $channel
+if {[llength $bare]} {
+  fail "[llength $bare] loaded nets without parasitics, such as [lindex $bare 0]"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Every clock of the mode must reach registers, and every port must be
+# constrained, clocked or held by case analysis
+foreach clock [all_clocks] {
+  if {![llength [all_registers -clock $clock]]} {
+    fail "clock [get_full_name $clock] reaches no register"
+  }
+}
+
+# Ports that no timed path reaches are listed, since constant outputs and
+# the test inputs that a mode holds by case analysis have none
+set untimed {}
+foreach port [all_inputs -no_clocks] {
+  if {![llength [find_timing_paths -from $port -path_delay max]]} {
+    lappend untimed [get_full_name $port]
+  }
+}
+foreach port [all_outputs] {
+  if {![llength [find_timing_paths -to $port -path_delay max]]} {
+    lappend untimed [get_full_name $port]
+  }
+}
+puts "ports without a timed path: [llength $untimed] [lrange $untimed 0 7]"
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+set cells [llength [get_cells *]]
+set nets  [llength [get_nets *]]
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+puts [format "read %s %s %s: %d instances, %d nets, setup %.1f ps, hold %.1f ps" \
+  $design $mode $corner $cells $nets $setup $hold]
+
+if {[llength $failures]} {
+  exit 1
+}
