@@ -1,0 +1,532 @@
+.. ============================================================================
+.. integration.rst : placing the block in the trigger ASIC
+.. ============================================================================
+
+================================
+ypsilanti-SFT Integration Notes
+================================
+
+1. Block
+========
+
+``sft_top`` is an ASAP7 hard macro that fits lateral shower shapes to the
+strips of one calorimeter strip plane at 1.125 GHz. The trigger ASIC places
+two of them, one per strip plane. Each block holds eight copies of the
+hardened fit tile ``sft_tile`` in two mirrored columns, ten SRAMs and the
+spine logic. Strips enter on a 128-bit stream at the south edge, the sixteen
+largest clusters of each plane leave on a 64-bit result link at the north
+edge, and the block is controlled over APB3 on its own 100 MHz clock. Its
+ports, registers and handshakes are given in the ypsilanti-SFT Interface
+Specification.
+
+The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+of the block and of the tile (section 9). Both levels were signed off in run
+024, and each figure below names the run that made it.
+
+2. Outline and placement
+========================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 316.224 x 306.72 um (96,992.2 um2) in its LEF
+(run 024). The outline is frozen, and its sizes are derived in the
+ypsilanti-SFT Design Plan, section 5.1. The signal pins are on M5 at the
+south and north edges, and the supply pins are M9 straps over the whole
+height. The LEF obstructs the whole outline on M1 to M9, so the chip cannot
+route over the block on any of these layers.
+
+2.2 Orientation
+---------------
+
+M5 and M9 both run vertically in ASAP7, at pitches of 0.048 um and 0.08 um.
+The pins of the block are centred on M5 tracks, with their west edges on
+multiples of 0.048 um from the origin of the block, and both edges of each
+supply strap lie on multiples of 0.08 um. Pins and straps therefore stay on
+the grids of the chip when the origin of the block lies on a multiple of 0.24
+um across, the least common multiple of the two pitches, and the orientation
+keeps them vertical.
+
+The width is 6,588 M5 pitches but 3,952.8 M9 pitches. A mirror about the
+vertical axis moves the pins half an M5 pitch off their tracks, which an
+origin shifted by 0.024 um would restore, and the straps 0.016 um off the M9
+grid, which an origin shifted by 0.016 um plus a multiple of 0.08 um would
+restore. No origin meets both conditions, so MY and R180 cannot keep the
+pins and the straps on their grids together. A quarter turn brings the pins
+to the west and east edges, across the direction of M5, and turns the M9
+straps horizontal. The orientations compare as follows.
+
+==========================  ===================  ===================  ============================
+Orientation (DEF)           M5 pins              M9 straps            Status
+==========================  ===================  ===================  ============================
+R0 (N)                      on tracks            on the grid          signed off (run 024)
+MX (FS)                     on tracks            on the grid          possible, not checked
+MY (FN), R180 (S)           need 0.024 um shift  need 0.016 um shift  not usable, shifts conflict
+R90, R270, MXR90, MYR90     across M5            horizontal           not usable
+==========================  ===================  ===================  ============================
+
+In MX the pins of the south edge come to the north edge and those of the
+north edge to the south, and the reserved corner of section 2.3 moves to the
+southeast. No run has checked the
+block in MX. Note that the LEF states no ``SYMMETRY``, which under the LEF
+rules allows R0 alone, so a tool that honours the statement needs
+``SYMMETRY X`` in the chip's copy of the abstract before it accepts MX.
+
+2.3 Northeast corner
+--------------------
+
+The northeast corner of 25 x 25 um (x from 291.224 to 316.224 um, y from
+281.72 to 306.72 um) is reserved for the chip's process and temperature
+monitor. The block has no rows, cells or signal routing there. The corner
+holds a placement blockage and routing blockages on M1 to M7, and only the
+M8 and M9 supply mesh crosses it: two M8 straps (centred at y 290.262 and
+293.862 um), the M9 straps with west edges at x 294.4 and 312.4 um, part of
+the strap at x 290.8 um, and the V8 vias between them.
+
+The monitor and its wiring must keep to M1 to M7 inside the corner. The chip
+must keep its own M8 and M9 wiring out of the corner, because the mesh of the
+block occupies those layers there. Wires to the monitor leave the corner
+across the north or east edge of the block, because the rest of the outline
+belongs to the block on all layers.
+
+The LEF is a rectangle and does not carve the corner out. Its obstructions
+cover the whole outline on M1 to M9, corner included, so a placer and router
+that read it will place and route nothing inside the outline. Placing the
+monitor in the corner needs the chip's own placement rule there, such as a
+cut-out in the chip's copy of the abstract, and the DRC of the chip must then
+check the monitor against the M8 straps of the block. This is a limitation
+of the abstract, not a feature.
+
+3. Pins
+=======
+
+The pins are listed by edge in the table below, which ``scripts/lef_pins.py``
+generates from the hand-off LEF and Liberty (run 024).
+
+.. include:: integration_pins.rst
+
+Each signal pin is an M5 rectangle 0.024 um wide that reaches 0.084 um into
+the block from its edge. The pins stand at a pitch of 0.288 um, which is six
+M5 tracks, and the APB pins at 0.192 um. The scan pins of chains 0 to 7 also
+stand at 0.192 um, straight below the scan inputs of the south tiles and
+above the scan outputs of the north tiles. The south edge holds 231 pins and
+the north edge 80, and the west and east edges hold none.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply ``VDD`` and one ground ``VSS``. Their pins are M9
+straps over the whole height of the block, listed in the second table of
+section 3 with the offsets of their centre lines. The M8 straps of the mesh
+lie inside the block under the obstruction of the LEF and carry no pins.
+
+Each VDD strap stands east of a VSS strap with a gap of 2.0 um, and the
+pairs repeat every 21.6 um. The straps stop 0.261 um inside the south and north edges and can
+only be reached from above. The chip's grid must connect every M9 strap of
+each net from above, through V9 to a chip mesh or to bumps. The drop of
+section 4.2 assumes an ideal supply on all 29 straps, so a strap left
+unconnected raises the drop above those figures.
+
+4.2 Static drop
+---------------
+
+The specification allows a static drop of 3% per rail, shared as 1% inside
+the tile and 2% in the rest of the block. The tile's share is computed with
+the tile fed only where the M6 straps of the block cross its M5 straps, and
+the top's share with ideal supplies on the M9 straps. The drops of run 024
+are given below as percentages of the 0.70 V of the typical corner, at which
+they were computed.
+
+=====  ================  ================  ================  =======================
+Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
+=====  ================  ================  ================  =======================
+VDD    0.70%, 4.93 mV    1.05%, 7.36 mV    1.76%, 12.3 mV    1.24%, 8.7 mV
+VSS    0.67%, 4.71 mV    1.00%, 6.97 mV    1.67%, 11.7 mV    1.33%, 9.3 mV
+=====  ================  ================  ================  =======================
+
+The sum adds the worst point of the tile to the worst point of the top, which
+lie in different places, so it is an upper bound. If the 3% is counted from
+the chip's supply to each cell of the block, the grid of the chip may drop the
+remainder up to the M9 straps.
+
+4.3 Power
+---------
+
+The power and the drop rest on the workload run of the testbench
+(``workload``) in ``func`` at TT, 0.70 V and 25 C, with the activity of that
+run. The parts are listed below (run 024).
+
+=================  ==========================
+Part               Power
+=================  ==========================
+eight tiles        47.8 mW, 5.98 mW each
+ten SRAMs          31.6 mW, 3.16 mW each
+spine cells        6.4 mW
+block              85.8 mW
+=================  ==========================
+
+The SRAM power comes from the Liberty views of the SRAMs, which charge
+1.345 pJ on each clock edge whether the chip enable is high or not, plus
+0.13 mW of leakage. That is about 3.16 mW per macro at 1.125 GHz, more than
+the 2.0 mW per 256x64 and 3.0 mW per 256x128 macro that the specification
+assumes (ypsilanti-SFT Design Plan, section 8), so the drop is computed at
+no less than the power of the specification. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+5. Clocks
+=========
+
+5.1 Clock pins
+--------------
+
+Both clocks enter on the south edge. ``clk`` stands at the centre of the
+spine (west edge at x 158.112 um) and ``pclk`` at the west end of the APB
+pins (x 117.648 um). ``clk`` reaches the clock pins of the eight tiles on a
+balanced tree with one trunk and equal arms, and the spine registers and the
+SRAMs on leaf trees balanced to the mean arrival at the port registers of
+the tiles. ``pclk`` has its own small tree in the south of the spine. The two
+clocks are asynchronous, and the crossings between them are synchronized
+inside the block.
+
+In ``func``, ``clk`` runs at 1.125 GHz (888.9 ps) and ``pclk`` at 100 MHz.
+In ``shift``, both run at 100 MHz (10 ns) on the same trees.
+
+5.2 Insertion delay
+-------------------
+
+The arrivals below come from flat timing with the tiles' netlists in place,
+late at SS and early at FF, each with the 5% derates of the SDC (run 024).
+Both modes give the same arrivals.
+
+=================  =======  ============  ===============  ============  ===============
+Registers          Pins     SS mean (ps)  SS range (ps)    FF mean (ps)  FF range (ps)
+=================  =======  ============  ===============  ============  ===============
+``clk``, tiles     43,728   508.5         497.1 to 523.7   243.8         236.1 to 251.0
+``clk``, spine     3,596    517.0         503.6 to 531.3   238.7         232.9 to 246.2
+``pclk``           127      145.1         139.2 to 146.1   67.7          66.0 to 68.4
+=================  =======  ============  ===============  ============  ===============
+
+The latest ``clk`` arrival is 531.3 ps at SS, inside the limit of 595 ps in
+the design plan, and the spread over all ``clk`` registers is 34.2 ps at SS
+and 18.1 ps at FF.
+
+The port budgets and the clock balancing of the chip refer to the mean clock
+arrival at the registers of the block, midway between the early and late
+arrivals. The sign-off gives that mean as below (run 024), with the largest
+distance of a port register from it, so the mean also stands for the arrival
+at the port registers.
+
+=======================================  ========  ========  ========
+Figure                                   SS        TT        FF
+=======================================  ========  ========  ========
+``clk`` mean arrival                     488.6 ps  344.1 ps  261.1 ps
+``clk`` port registers, distance         8.9 ps    5.4 ps    3.8 ps
+``pclk`` mean arrival                    134.7 ps  95.7 ps   73.2 ps
+``pclk`` port registers, distance        2.8 ps    1.7 ps    1.2 ps
+=======================================  ========  ========  ========
+
+The chip should balance its registers that exchange data with the block to
+the mean arrival at the port registers of the block, not to the ``clk`` and
+``pclk`` pins. The Liberty views carry this insertion as clock-tree-path
+arcs of both pins for a clock tree builder that reads them. The flat figures
+differ from the mean because they are late arrivals at SS and early ones at
+FF.
+
+6. Port budgets
+===============
+
+6.1 Budgets
+-----------
+
+The block was closed against the budgets below, which give the part of each
+port path that lies outside the block. Each budget counts from the mean clock
+arrival of section 5.2. An input budget is the time after that arrival by
+which data from the chip reaches the pin, and an output budget is the time
+that the chip needs from the pin to its register before the next arrival. The
+minimum is 0 ps throughout. Each input is driven by a ``BUFx2_ASAP7_75t_R``
+and each output is loaded with 4 fF, and a port that the chip drives more
+weakly or loads more heavily must be timed with the Liberty views.
+
+================  ==========================================  ==========  ============  ======
+Interface         Ports                                       Clock       ``func``      Shift
+================  ==========================================  ==========  ============  ======
+strip input       ``strip_valid``, ``strip_last``,            ``clk``     400 ps        2 ns
+                  ``strip_data``, ``strip_ready``
+result link       ``res_valid``, ``res_last``,                ``clk``     360 ps        2 ns
+                  ``res_data``, ``res_ready``
+APB               ``psel``, ``penable``, ``pwrite``,          ``pclk``    4.5 ns        2 ns
+                  ``paddr``, ``pwdata``, ``prdata``,
+                  ``pready``, ``pslverr``
+scan and test     ``scan_in`` and ``scan_out`` 0 to 11,       ``clk``     177.8 ps      2 ns
+                  ``scan_en``, ``test_mode``
+scan chain 12     ``scan_in[12]``, ``scan_out[12]``           ``pclk``    2 ns          2 ns
+resets            ``rst_n``, ``presetn``                      own clock   asynchronous  2 ns
+================  ==========================================  ==========  ============  ======
+
+The scan budgets are 20% of the clock period, which is 177.8 ps on ``clk``
+in ``func`` and 2 ns on either clock at 100 MHz. In ``shift`` each port
+takes 20% of its clock, and the tester drives the resets as data.
+
+6.2 Views and budgets
+---------------------
+
+The Liberty views refer their arcs to the ``clk`` and ``pclk`` pins and hold
+the insertion delay of the block inside the arcs. The budgets and the
+hand-off SDC count from the mean arrival inside the block instead. They
+serve the purposes below.
+
+===============================================  ===============================================
+Purpose                                          Use
+===============================================  ===============================================
+chip timing with the block in place              Liberty views at SS, TT and FF, with the
+                                                 chip's propagated clock at the pins
+chip clock tree                                  mean arrivals of section 5.2, or the
+                                                 clock-tree-path arcs of the views
+constraints of the chip's logic at the boundary  budgets of section 6.1 from the mean arrival
+timing the block alone from netlist and SPEF     hand-off SDC of each mode (section 6.3)
+===============================================  ===============================================
+
+A chip SDC that states the boundary of the block must therefore count from
+the mean arrival. Counted from the clock pin, an input budget would be
+489 ps too tight at SS and an output budget 489 ps too loose.
+
+Two groups of arcs in the views need the same exceptions in the chip's SDC
+as in the block's. The APB outputs ``prdata`` and ``pslverr`` have
+clock-to-output arcs from ``clk`` as well as from ``pclk``, because answers
+from the ``clk`` domain are held by the handshake and reach the read
+multiplexer directly. The chip must bound these ``clk`` arcs by one ``pclk``
+period without clock latency (``set_max_delay -ignore_clock_latency``) and
+give them no hold check, as the block does for its own crossings. The reset
+inputs carry the recovery check of each synchronizer's first stage, while
+the block's SDC bounds each reset by one period of its clock without clock
+latency and without a hold or removal check. The chip should constrain the
+resets as the block does, because the synchronizer absorbs a release in any
+cycle.
+
+6.3 Hand-off SDC
+----------------
+
+The hand-off SDC of each mode sources the SDC library of the sign-off
+command (``source /opt/signoff/sdc.tcl``) and sets ``clk_outside`` and
+``pclk_outside`` from its ``at_mean_arrival``. Once the clock tree is built
+(``::clock_tree_built`` set to 1 before the SDC is read), that procedure
+returns ``-clock clk -reference_pin`` with the clock pin of the register
+nearest the mean arrival at every corner. Before the tree it returns
+``-clock clk`` alone.
+
+A chip team without that library removes the ``source`` line, sets
+``clk_outside`` to ``-clock clk`` and ``pclk_outside`` to ``-clock pclk``,
+and shifts each delay by the mean arrival of section 5.2 at the corner being
+timed. The mean is added to each input delay and subtracted from each
+output delay, maximum and minimum alike, which takes one SDC per corner. At
+SS, for example, the strip inputs become 888.6 ps maximum and 488.6 ps
+minimum, and the result outputs -128.6 ps maximum and -488.6 ps minimum.
+The SDC states its times in ps, the time unit of the ASAP7 Liberty files.
+
+7. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, asserted asynchronously and released through a two-stage
+synchronizer of their own domain inside the block, so the chip needs no
+synchronizer for them. Apart from the synchronizers and the two reset
+stages behind the ``clk`` synchronizer, the registers have synchronous
+resets, so both clocks must run while a reset is low.
+
+In ``func`` each reset must be held low for at least 100 ns, which is ten
+``pclk`` cycles and 112 ``clk`` cycles (ypsilanti-SFT Interface
+Specification, section 4.2). The chip may release the two resets in either
+order or together. A reset of one domain alone leaves the registers of the
+other domain unchanged, and the other domain sees it only as a status bit
+(section 4.1 of the same specification).
+
+After ``presetn`` is released, the first APB transfer may start in the first
+``pclk`` cycle after the release has passed the synchronizer. After
+``rst_n`` is released, an access that needs the ``clk`` domain (a TPL_CMD
+write or a counter read) is refused with ``pslverr`` until STATUS reads
+``fit_reset`` 0, two ``pclk`` cycles after the ``clk`` domain leaves reset.
+Software should therefore wait for that bit before it loads the templates.
+
+In ``shift``, ``test_mode`` bypasses the synchronizers and the tester drives
+both resets directly, with the budget of section 6.1.
+
+8. Test
+=======
+
+``test_mode`` and ``scan_en`` are static inputs, both 0 in ``func`` and both
+1 in ``shift`` (ypsilanti-SFT Interface Specification, section 2).
+``scan_en`` makes the scan flops shift and forces the clock gates on, and
+``test_mode`` makes the reset synchronizers pass their ports directly. In
+``func`` both carry the scan budget, so a chip that drives them from its
+test controller keeps their nets timed.
+
+Full scan uses the SDFH flops of the kit. The block has 13 chains, chain
+``n`` running from ``scan_in[n]`` on the south edge to ``scan_out[n]`` on the
+north edge. Each chain stays on one clock and none ends on the first stage
+of a synchronizer (ypsilanti-SFT Design Plan, section 7). Chains 0 to 7 link
+the four chains of each tile in series up its column, chains 8 to 11 run
+through the ``clk`` registers of the spine, and chain 12 through its
+``pclk`` registers. Both clocks shift at 100 MHz. The chains of run 024 are
+listed below with their flops and the inversions between input and output.
+
+=====  ===========  ========  ======  ==========
+Chain  Through      Clock     Flops   Inversions
+=====  ===========  ========  ======  ==========
+0      west column  ``clk``   5,464   5,912
+1      west column  ``clk``   5,468   5,532
+2      west column  ``clk``   5,464   5,496
+3      west column  ``clk``   5,468   5,508
+4      east column  ``clk``   5,464   5,912
+5      east column  ``clk``   5,468   5,532
+6      east column  ``clk``   5,464   5,496
+7      east column  ``clk``   5,468   5,508
+8      spine        ``clk``   895     895
+9      spine        ``clk``   896     896
+10     spine        ``clk``   895     895
+11     spine        ``clk``   896     896
+12     spine        ``pclk``  125     125
+=====  ===========  ========  ======  ==========
+
+The SDFH flops have only a QN output, so each flop inverts the bit that it
+passes on. The inversions count these together with the inverters on the
+scan nets. Where the count is odd (chains 8, 10 and 12), ``scan_out`` gives
+the complement of the bit that entered ``scan_in``, and the pattern tools
+must take the polarity at each flop from the netlist.
+
+9. Hand-off views and corners
+=============================
+
+9.1 Views
+---------
+
+``make handoff`` collects the views of both levels into ``build/handoff``,
+together with ``manifest.sha256``, which holds the SHA-256 checksum of each
+file. The views of the block are listed below. ``sft_tile`` has the same
+set under its own name, because the netlist and GDS of the block
+instantiate the tile and flat timing or gate-level simulation of the block
+needs its views.
+
+======================================  ================================================
+File                                    Contents
+======================================  ================================================
+``sft_top.gds``                         layout with the tile, SRAMs as references only
+``sft_top.lef``                         abstract with outline, pins and obstructions
+``sft_top.ss.lib``, ``.tt.lib``,        timing views at each corner
+``.ff.lib``
+``sft_top.v``                           final netlist with the scan chains
+``sft_top.ss.spef``, ``.tt.spef``,      parasitics of the final layout
+``.ff.spef``
+``sft_top.func.sdc``,                   constraints of both modes (section 6.3)
+``sft_top.shift.sdc``
+======================================  ================================================
+
+9.2 Corners
+-----------
+
+The views are given at the three corners of the ASAP7 libraries, as their
+Liberty files state them. Both modes were timed at all three, and each
+corner served the closure listed below.
+
+======  =======  ===========  =============================================
+Corner  Supply   Temperature  Closure
+======  =======  ===========  =============================================
+SS      0.63 V   100 C        setup at 1.125 GHz, insertion delay
+TT      0.70 V   25 C         power, static drop, clock slew
+FF      0.77 V   0 C          hold
+======  =======  ===========  =============================================
+
+ASAP7 has one set of RC rules, so the three SPEF files are identical and the
+corners differ in their cells alone.
+
+9.3 SRAM views
+--------------
+
+The SRAMs (``fakeram_256x64`` and ``fakeram_256x128``) have a typical view
+only, at 0.70 V and 25 C, which serves at every corner. The SDC derates their
+delays by 10% (0.90 early and 1.10 late) where the cells carry 5%. The
+timing of each path that starts or ends at an SRAM rests on this view, the
+template reads into the tiles among them. The SRAM power of section
+4.3, and with it the total power and the static drop, comes from the same
+view at 0.70 V.
+
+9.4 Read-back
+-------------
+
+``make handoff-check`` reads the views of ``build/handoff`` back as an
+integrator would, and ``make handoff-check-fault`` shows that each part of
+it fails on a damaged view. The read-back holds the views to the layouts as
+follows.
+
+=======================  ======================================================
+Part                     Check
+=======================  ======================================================
+Liberty views            the block's view at each corner against the block
+                         timed flat from its netlist and SPEF, with the tile's
+                         netlist and SPEF in each tile instance, on every port
+                         arc within 5 ps (the tile's views are held to the
+                         tile's layout in the same way)
+LEF                      outline, layer and boxes of every pin, the keep-out's
+                         blockages and every wire and via of the final DEF
+                         covered by the obstructions of its layer, for both
+                         levels
+Netlist, SPEF and SDC    each level, mode and corner read together by the
+                         timer with no warning, every loaded net annotated
+Pin table                section 3 regenerated from the LEF and Liberty equals
+                         the committed table
+=======================  ======================================================
+
+The damaged views are a setup table of ``strip_data[5]`` shifted by 10 ps, a
+net renamed in the SPEF, a port misspelt in the SDC, the ``clk`` pin moved by
+0.1 um and the M3 obstruction dropped from the LEF, and one offset edited in
+the pin table. The figures of the read-back are given in the release notes.
+
+The reset inputs are listed by the Liberty comparison and not compared,
+because their bound is the maximum delay of section 6.2, which no Liberty
+arc holds. The timer warns that tied inputs of a tile's view (the chain
+inputs of the south tiles and ``scan_en`` held by the mode) may hide
+constants inside the view. That warning is accepted, because it leaves the
+view's arcs pessimistic.
+
+10. Known limitations
+=====================
+
+The following are known and remain open after run 024.
+
+* The LEF is a rectangle and obstructs the northeast corner reserved for the
+  monitor (section 2.3).
+* The block was signed off in R0 alone, and its LEF states no ``SYMMETRY``
+  (section 2.2).
+* The hand-off SDC needs the SDC library of the sign-off command or the
+  replacement of section 6.3.
+* The sign-off DRC ran on a sample of windows, 199 of 992 for the block and
+  36 of 77 for the tile. It did not judge 62,816 markers of the block in 15
+  rules and 9,540 of the tile in 9 rules that stock blocks also break.
+* ASAP7 has no LVS deck, so LVS traced the metal and vias of the GDS to the
+  pins of the cells and extracted no device. At the block level the tile was
+  traced to its pins only.
+* The SRAMs are black boxes. Their layout is not in the GDS, their timing and
+  power views are typical only, and all SRAM figures rest on them (section
+  9.3).
+* The kit has no antenna rules, so no antenna check was made.
+* The three corners share one set of parasitics.
+* Only the static drop was computed, with ideal supplies on the M9 straps.
+  The power leaves out glitches.
+* The Liberty views of both levels were compared with the extracted layout
+  on every port arc (section 9.4), except the two reset inputs, whose bound
+  is a maximum delay that a Liberty arc cannot hold.
+* Shift was simulated through all 13 chains (24,481 bits), but capture, test
+  patterns and fault coverage were not. The top-level testbench does not
+  exercise ``shift`` or ``test_mode``.
+* A run pulse shorter than the synchronizer is not tested. The wrap of the
+  counters and of the plane sequence number is tested only by a testbench
+  that presets them.
+* Two mutants of the tile survive and cannot be seen at the ports of the
+  block (ypsilanti-SFT Top-Level Testbench, section 9).
+* The ECO stage found nothing to repair, so its repair path ran only on
+  planted faults.
+* The block has not yet been placed in a chip, so nothing across its
+  boundary has been checked, including pin access, the monitor in the
+  corner and the chip's DRC and LVS.
