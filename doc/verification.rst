@@ -341,6 +341,10 @@ final stage checks             ``make tile-final-faults``  a cut chain and a wir
 ECO repair                     ``make tile-eco-fault``     a report of a copied-through layout, failing checks
                                ``make top-eco-fault``      left after repair, routing violations, an empty
                                                            report (run 023)
+hand-off read-back             ``make handoff-check``      a block view table shifted by 10 ps, a pin moved
+                                                           and an obstruction layer dropped in the LEF, a net
+                                                           renamed in the SPEF, a port misspelt in the SDC,
+                                                           an edited pin table (``make handoff-check-fault``)
 =============================  ==========================  ===================================================
 
 The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
