@@ -107,7 +107,7 @@ handoff_read = READ_DESIGN=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_NETLIST=$(4
 # netlist lacks, a cell without a view) fails the read, except those that
 # tools/tools.mk lists with their reasons
 define handoff_read_rule
-$(HANDOFF_CHECK)/read.$(1).$(2).$(3).log: $(HANDOFF)/manifest.sha256 scripts/read_views.tcl
+$(HANDOFF_CHECK)/read.$(1).$(2).$(3).log: $(HANDOFF)/manifest.sha256 scripts/read_views.tcl scripts/annotation.tcl
 	@mkdir -p $$(@D)
 	@echo "  read $(1) $(2) $(3)"
 	@$$(call handoff_read,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).$(3).spef,$(HANDOFF)/$(1)/$(1).$(2).sdc,$$@.new) \

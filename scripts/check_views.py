@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_views.py : tile Liberty views against the routed tile
+# check_views.py : Liberty views of a level against its layout
 # ============================================================================
 
 import argparse

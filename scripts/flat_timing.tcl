@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/platform.tcl
+source scripts/annotation.tcl
 
 set_thread_count $threads
 
@@ -61,28 +62,7 @@ foreach name $tile_names {
 
 file mkdir $report_dir
 set base $report_dir/$mode.$corner
-report_parasitic_annotation -report_unannotated > $base.annotation.rpt
-
-# Only drivers without a load (unused adder outputs) may lack parasitics
-set channel [open $base.annotation.rpt]
-set bare {}
-foreach line [lrange [split [read $channel] \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set object [get_pins -quiet $name]
-  if {![llength $object]} {
-    set object [get_ports -quiet $name]
-  }
-  if {![llength $object]} {
-    lappend bare $name
-    continue
-  }
-  set net [get_nets -quiet -of_objects $object]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend bare $name
-  }
-}
-close $channel
+set bare [loaded_drivers_without_parasitics $base.annotation.rpt]
 if {[llength $bare]} {
   fail "[llength $bare] nets without parasitics, such as [lindex $bare 0]"
 }

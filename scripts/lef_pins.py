@@ -12,6 +12,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from check_lef_def import read_lef
+from check_views import parse_liberty
 
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_OUT = ROOT / "doc" / "integration_pins.rst"
@@ -34,55 +35,6 @@ CLOCKED_ARCS = re.compile(r"^(setup|hold|recovery|removal|nochange|rising_edge|f
 # Liberty reading
 # ----------------------------------------------------------------------------
 
-LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
-
-
-class Group:
-    def __init__(self, kind, names):
-        self.kind = kind
-        self.names = names
-        self.attributes = {}
-        self.groups = []
-
-
-def unquote(text):
-    return text[1:-1] if text.startswith('"') else text
-
-
-def parse_liberty(path):
-    text = Path(path).read_text(errors="replace")
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
-    tokens = LIBERTY_TOKEN.findall(text)
-    root = Group("root", [])
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token in ("}", ";"):
-            if token == "}":
-                stack.pop()
-            index += 1
-            continue
-        following = tokens[index + 1] if index + 1 < len(tokens) else ""
-        if following == ":":
-            stack[-1].attributes[token] = unquote(tokens[index + 2])
-            index += 3
-            continue
-        if following == "(":
-            close = tokens.index(")", index + 2)
-            names = [unquote(word) for word in tokens[index + 2:close] if word != ","]
-            if close + 1 < len(tokens) and tokens[close + 1] == "{":
-                group = Group(token, names)
-                stack[-1].groups.append(group)
-                stack.append(group)
-                index = close + 2
-            else:
-                index = close + 1
-            continue
-        index += 1
-    return root
-
-
 def expand(name):
     match = re.match(r"^(.*)\[(\d+):(\d+)\]$", name)
     if not match:
@@ -101,9 +53,9 @@ def clocks_of(group):
 
 
 def liberty_pins(path, cell_name):
-    root = parse_liberty(path)
+    root = parse_liberty(Path(path).read_text(errors="replace"))
     cells = [group for library in root.groups for group in library.groups if group.kind == "cell"]
-    cell = next((group for group in cells if group.names and group.names[0] == cell_name), None)
+    cell = next((group for group in cells if group.args and group.args[0] == cell_name), None)
     if cell is None:
         raise SystemExit(f"lef_pins: {path} has no cell {cell_name}")
     pins = {}
@@ -112,7 +64,7 @@ def liberty_pins(path, cell_name):
         direction = group.attributes.get("direction", direction)
         clocks = clocks | clocks_of(group)
         is_clock = is_clock or group.attributes.get("clock") == "true"
-        for name in group.names:
+        for name in group.args:
             for bit in expand(name):
                 pins[bit] = {"direction": direction, "clocks": clocks, "clock_pin": is_clock}
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/platform.tcl
+source scripts/annotation.tcl
 
 set_thread_count $threads
 
@@ -43,30 +44,7 @@ read_spef $spef
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# A net that drives no input (an unused output) may lack parasitics, and
-# every other net must have them
-set report [file rootname $::env(READ_LOG)].annotation.rpt
-report_parasitic_annotation -report_unannotated > $report
-set channel [open $report]
-set bare {}
-foreach line [lrange [split [read $channel] \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set object [get_pins -quiet $name]
-  if {![llength $object]} {
-    set object [get_ports -quiet $name]
-  }
-  if {![llength $object]} {
-    lappend bare $name
-    continue
-  }
-  # An unconnected pin has the net NULL
-  set net [get_nets -quiet -of_objects $object]
-  if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend bare $name
-  }
-}
-close $channel
+set bare [loaded_drivers_without_parasitics [file rootname $::env(READ_LOG)].annotation.rpt]
 if {[llength $bare]} {
   fail "[llength $bare] loaded nets without parasitics, such as [lindex $bare 0]"
 }
@@ -75,8 +53,7 @@ if {[llength $bare]} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Every clock of the mode must reach registers, and every port must be
-# constrained, clocked or held by case analysis
+# Every clock of the mode must reach registers
 foreach clock [all_clocks] {
   if {![llength [all_registers -clock $clock]]} {
     fail "clock [get_full_name $clock] reaches no register"
