@@ -20,8 +20,9 @@ ports, registers and handshakes are given in the ypsilanti-SFT Interface
 Specification.
 
 The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-of the block and of the tile (section 9). Both levels were signed off in run
-024, and each figure below names the run that made it.
+of the block and of the tile (section 9). Both levels were signed off at the
+release bars in run 025, the release run of release 1.0 (ypsilanti-SFT
+Release 1.0 Notes), and each figure below names the run that made it.
 
 2. Outline and placement
 ========================
@@ -30,7 +31,7 @@ of the block and of the tile (section 9). Both levels were signed off in run
 -----------
 
 The block is a rectangle of 316.224 x 306.72 um (96,992.2 um2) in its LEF
-(run 024). The outline is frozen, and its sizes are derived in the
+(run 025). The outline is frozen, and its sizes are derived in the
 ypsilanti-SFT Design Plan, section 5.1. The signal pins are on M5 at the
 south and north edges, and the supply pins are M9 straps over the whole
 height. The LEF obstructs the whole outline on M1 to M9, so the chip cannot
@@ -59,7 +60,7 @@ straps horizontal. The orientations compare as follows.
 ==========================  ===================  ===================  ============================
 Orientation (DEF)           M5 pins              M9 straps            Status
 ==========================  ===================  ===================  ============================
-R0 (N)                      on tracks            on the grid          signed off (run 024)
+R0 (N)                      on tracks            on the grid          signed off (run 025)
 MX (FS)                     on tracks            on the grid          possible, not checked
 MY (FN), R180 (S)           need 0.024 um shift  need 0.016 um shift  not usable, shifts conflict
 R90, R270, MXR90, MYR90     across M5            horizontal           not usable
@@ -101,7 +102,7 @@ of the abstract, not a feature.
 =======
 
 The pins are listed by edge in the table below, which ``scripts/lef_pins.py``
-generates from the hand-off LEF and Liberty (run 024).
+generates from the hand-off LEF and Liberty (run 025).
 
 .. include:: integration_pins.rst
 
@@ -136,7 +137,7 @@ unconnected raises the drop above those figures.
 The specification allows a static drop of 3% per rail, shared as 1% inside
 the tile and 2% in the rest of the block. The tile's share is computed with
 the tile fed only where the M6 straps of the block cross its M5 straps, and
-the top's share with ideal supplies on the M9 straps. The drops of run 024
+the top's share with ideal supplies on the M9 straps. The drops of run 025
 are given below as percentages of the 0.70 V of the typical corner, at which
 they were computed.
 
@@ -157,7 +158,7 @@ remainder up to the M9 straps.
 
 The power and the drop rest on the workload run of the testbench
 (``workload``) in ``func`` at TT, 0.70 V and 25 C, with the activity of that
-run. The parts are listed below (run 024).
+run. The parts are listed below (run 025).
 
 =================  ==========================
 Part               Power
@@ -198,7 +199,7 @@ In ``shift``, both run at 100 MHz (10 ns) on the same trees.
 -------------------
 
 The arrivals below come from flat timing with the tiles' netlists in place,
-late at SS and early at FF, each with the 5% derates of the SDC (run 024).
+late at SS and early at FF, each with the 5% derates of the SDC (run 025).
 Both modes give the same arrivals.
 
 =================  =======  ============  ===============  ============  ===============
@@ -215,7 +216,7 @@ and 18.1 ps at FF.
 
 The port budgets and the clock balancing of the chip refer to the mean clock
 arrival at the registers of the block, midway between the early and late
-arrivals. The sign-off gives that mean as below (run 024), with the largest
+arrivals. The sign-off gives that mean as below (run 025), with the largest
 distance of a port register from it, so the mean also stands for the arrival
 at the port registers.
 
@@ -369,7 +370,7 @@ north edge. Each chain stays on one clock and none ends on the first stage
 of a synchronizer (ypsilanti-SFT Design Plan, section 7). Chains 0 to 7 link
 the four chains of each tile in series up its column, chains 8 to 11 run
 through the ``clk`` registers of the spine, and chain 12 through its
-``pclk`` registers. Both clocks shift at 100 MHz. The chains of run 024 are
+``pclk`` registers. Both clocks shift at 100 MHz. The chains of run 025 are
 listed below with their flops and the inversions between input and output.
 
 =====  ===========  ========  ======  ==========
@@ -493,7 +494,7 @@ view's arcs pessimistic.
 10. Known limitations
 =====================
 
-The following are known and remain open after run 024.
+The following are known and remain open after release 1.0 (run 025).
 
 * The LEF is a rectangle and obstructs the northeast corner reserved for the
   monitor (section 2.3).
