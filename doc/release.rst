@@ -111,8 +111,10 @@ The following figures are estimates, for the reasons given.
 The following were not checked in this release.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
-  992 for the block). Markers in rules that stock ASAP7 blocks also break
-  are not judged by the sign-off.
+  992 for the block). Two further draws of each level (seeds 2 and 3) passed
+  as well, but the windows that the three draws cover together were not
+  counted. Markers in rules that stock ASAP7 blocks also break are not
+  judged by the sign-off.
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device, and at the block level each tile was
   traced to its pins only.

@@ -180,6 +180,11 @@ Run time                        50 min              47 min
 
 The sign-off DRC ran on the sampled windows of the default draw (36 of 77
 for the tile, 199 of 992 for the block), and LVS traced metal to pins only,
-as in run 024. The read-back's timer reads judge warnings and annotation,
+as in run 024. After the run, the DRC alone was run again on the release
+build with two other draws of windows (``signoff run ... --only drc --seed
+2`` and ``--seed 3``, each with its own output folder). All four passed, the
+tile's in about 6 minutes and the block's in about 45 at three threads
+each, with no marker outside the rules that stock blocks break. The union
+of the windows of the three draws was not computed. The read-back's timer reads judge warnings and annotation,
 not slack. What else the release leaves unchecked is listed in the
 ypsilanti-SFT Release 1.0 Notes, section 5.
