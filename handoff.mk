@@ -6,8 +6,9 @@ HANDOFF       := $(BUILD)/handoff
 HANDOFF_CHECK := $(CHECKS)/handoff
 HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
+RELEASE       := 1.1
 
-.PHONY: handoff handoff-check handoff-check-fault doc-pins
+.PHONY: handoff handoff-check handoff-check-fault corner-trial-fault doc-pins
 
 # ------------------------------------------------------------------------------
 # Views
@@ -20,10 +21,13 @@ HANDOFF_INPUTS := $(TILE)/final.gds $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft
                   $(wildcard constraints/sft_tile.*.sdc constraints/sft_top.*.sdc)
 
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels,
-# and the checksums of every file
-$(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef)
+# and the checksums of every file. The block's LEF leaves the reserved corner
+# to the chip and allows MX, which the corner trial below holds.
+$(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef) \
+                            $(TOP)/final.def scripts/handoff_lef.py scripts/check_lef_def.py
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
+	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_CHECK)
+	echo "ypsilanti-SFT hand-off views, release $(RELEASE)" > $(HANDOFF)/RELEASE
 	cp $(TILE)/final.gds $(HANDOFF_TILE)/sft_tile.gds
 	cp $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft_tile.v constraints/sft_tile.func.sdc constraints/sft_tile.shift.sdc \
 	  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib $(TILE_VIEWS)/sft_tile.$(corner).spef) \
@@ -31,7 +35,9 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(
 	cp $(TOP)/final.gds $(HANDOFF_TOP)/sft_top.gds
 	cp $(TOP)/final.v $(HANDOFF_TOP)/sft_top.v
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP)/final.$(corner).spef $(HANDOFF_TOP)/sft_top.$(corner).spef;)
-	cp $(TOP_VIEWS)/sft_top.lef constraints/sft_top.func.sdc constraints/sft_top.shift.sdc \
+	$(PYTHON) scripts/handoff_lef.py --lef $(TOP_VIEWS)/sft_top.lef --def $(TOP)/final.def --symmetry X \
+	  --release $(RELEASE) --out $(HANDOFF_TOP)/sft_top.lef --report $(HANDOFF_CHECK)/corner.rpt > /dev/null
+	cp constraints/sft_top.func.sdc constraints/sft_top.shift.sdc \
 	  $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/sft_top.$(corner).lib) $(HANDOFF_TOP)/
 	cd $(HANDOFF) && find . -type f ! -name 'manifest.sha256*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256.new
 	mv $(HANDOFF)/manifest.sha256.new $@
@@ -122,6 +128,78 @@ HANDOFF_READS := $(foreach mode,func shift,$(foreach corner,$(TILE_CORNERS),sft_
 $(foreach read,$(HANDOFF_READS),$(eval $(call handoff_read_rule,$(word 1,$(subst ., ,$(read))),$(word 2,$(subst ., ,$(read))),$(word 3,$(subst ., ,$(read))))))
 
 # ------------------------------------------------------------------------------
+# Reserved corner and orientation
+# ------------------------------------------------------------------------------
+
+# A chip with the block and a stand-in monitor in its corner is placed and
+# routed from the hand-off LEF. The kit's technology LEF leaves its OVERLAP
+# layer commented out, so the trial reads a copy with those three lines
+# restored and nothing else changed. The origin is on the chip's grid: x a
+# multiple of 2.16 um (M5, M9 and site pitches), y an odd multiple of 0.27 um
+# (a flipped chip row at the origin).
+TRIAL        := $(HANDOFF_CHECK)/trial
+TRIAL_ORIGIN := 8.64 11.07
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(TRIAL)/tech.lef: $(KIT_TECH_LEF)
+	@mkdir -p $(@D)
+	sed -e 's/^#LAYER OVERLAP$$/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;$$/  TYPE OVERLAP ;/' \
+	  -e 's/^#END OVERLAP$$/END OVERLAP/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 3 || { echo "    the kit's OVERLAP layer was not found"; exit 1; }
+	@mv $@.new $@
+
+# $(call corner_trial,NAME,ORIENT,SHIFT,LEF,TECH,ORIGIN) places the block and
+# the monitor, moved SHIFT um into the block, and routes the monitor's nets
+corner_trial = TRIAL_ORIENT=$(2) TRIAL_SHIFT=$(3) TRIAL_BLOCK_LEF=$(4) TRIAL_TECH_LEF=$(5) TRIAL_ORIGIN="$(6)" \
+  TRIAL_CORNER="$$(awk 'NR == 1 { print $$2, $$3, $$4, $$5 }' $(HANDOFF_CHECK)/corner.rpt)" \
+  TRIAL_MONITOR_LEF=tests/cases/monitor_standin.lef TRIAL_NETLIST=tests/cases/corner_trial.v \
+  TRIAL_DRC=$(TRIAL)/$(1).drc TRIAL_DEF=$(TRIAL)/$(1).def TRIAL_REPORT=$(TRIAL)/$(1).rpt \
+  $(LAYOUT) scripts/corner_trial.tcl > $(TRIAL)/$(1).log 2>&1
+
+# $(call orientation_check,NAME,CORNER) holds the block placed by a trial to
+# the chip's tracks and rows
+orientation_check = $(PYTHON) scripts/check_orientation.py --chip-def $(TRIAL)/$(1).def --lef $(HANDOFF_TOP)/sft_top.lef \
+  --block-def $(TOP)/final.def --corner-at $(2) > $(TRIAL)/$(1).orientation.rpt
+
+TRIAL_INPUTS := $(HANDOFF)/manifest.sha256 $(TRIAL)/tech.lef scripts/corner_trial.tcl scripts/check_orientation.py \
+                tests/cases/monitor_standin.lef tests/cases/corner_trial.v
+
+$(TRIAL)/%.rpt: $(TRIAL_INPUTS)
+	@mkdir -p $(@D)
+	@echo "  corner trial $*"
+	@$(call corner_trial,$*,$(if $(filter mx,$*),MX,R0),0,$(HANDOFF_TOP)/sft_top.lef,$(TRIAL)/tech.lef,$(TRIAL_ORIGIN)) \
+	  || { tail -20 $(TRIAL)/$*.log; exit 1; }
+	@$(call orientation_check,$*,$(if $(filter mx,$*),southeast,northeast)) || { cat $(TRIAL)/$*.orientation.rpt; exit 1; }
+	@grep -q '^trial passed' $(TRIAL)/$*.rpt || { cat $(TRIAL)/$*.rpt; exit 1; }
+	@sed 's/^/    /' $(TRIAL)/$*.rpt $(TRIAL)/$*.orientation.rpt
+
+# The monitor moved 1 um into the block, the rectangular abstract of release
+# 1.0 and the kit's technology without OVERLAP must each fail the trial; an
+# origin 0.024 um off the grid and MY must fail the orientation check
+corner-trial-fault: $(TRIAL_INPUTS)
+	@rm -rf $(TRIAL)/fault
+	@mkdir -p $(TRIAL)/fault
+	@for trial in "r0_moved R0 1 $(HANDOFF_TOP)/sft_top.lef $(TRIAL)/tech.lef" \
+	              "mx_moved MX 1 $(HANDOFF_TOP)/sft_top.lef $(TRIAL)/tech.lef" \
+	              "r0_rectangle R0 0 $(TOP_VIEWS)/sft_top.lef $(TRIAL)/tech.lef" \
+	              "r0_kit_technology R0 0 $(HANDOFF_TOP)/sft_top.lef $(KIT_TECH_LEF)"; do \
+	  set -- $$trial; \
+	  $(call corner_trial,fault/$$1,$$2,$$3,$$4,$$5,$(TRIAL_ORIGIN)) || { tail -20 $(TRIAL)/fault/$$1.log; exit 1; }; \
+	  if grep -q '^trial passed' $(TRIAL)/fault/$$1.rpt; then echo "  $$1: the trial passed, it missed the fault"; exit 1; fi; \
+	  grep -q '^trial failed' $(TRIAL)/fault/$$1.rpt; \
+	  echo "  $$1: $$(grep '^FAIL' $(TRIAL)/fault/$$1.rpt | cut -c7-60 | tr -s ' ' | paste -sd ';')"; \
+	done
+	@for trial in "mx_off_grid MX 8.664 11.07 southeast" "my MY 8.64 11.07 northwest"; do \
+	  set -- $$trial; \
+	  $(call corner_trial,fault/$$1,$$2,0,$(HANDOFF_TOP)/sft_top.lef,$(TRIAL)/tech.lef,$$3 $$4) \
+	    || { tail -20 $(TRIAL)/fault/$$1.log; exit 1; }; \
+	  if $(call orientation_check,fault/$$1,$$5); then echo "  $$1: the check passed, it missed the fault"; exit 1; fi; \
+	  grep -q ' failed$$' $(TRIAL)/fault/$$1.orientation.rpt; \
+	  echo "  $$1: $$(grep '^FAIL' $(TRIAL)/fault/$$1.orientation.rpt | cut -c7-60 | tr -s ' ' | paste -sd ';')"; \
+	done
+	@echo "corner-trial-fault: every damaged trial failed"
+
+# ------------------------------------------------------------------------------
 # Pin table of the integration notes
 # ------------------------------------------------------------------------------
 
@@ -140,6 +218,7 @@ $(HANDOFF_CHECK)/pins.rpt: $(HANDOFF)/manifest.sha256 scripts/lef_pins.py doc/in
 # ------------------------------------------------------------------------------
 
 HANDOFF_REPORTS := $(HANDOFF_CHECK)/views.rpt $(HANDOFF_CHECK)/lef.sft_top.rpt $(HANDOFF_CHECK)/lef.sft_tile.rpt \
+                   $(TRIAL)/r0.rpt $(TRIAL)/mx.rpt \
                    $(foreach read,$(HANDOFF_READS),$(HANDOFF_CHECK)/read.$(read).log) $(HANDOFF_CHECK)/pins.rpt
 
 handoff-check: $(HANDOFF_REPORTS)
@@ -161,7 +240,7 @@ handoff_read_fails = { ! $(call handoff_read,sft_top,func,ss,$(HANDOFF_TOP)/sft_
 # A shifted setup table in the slow view, a moved pin and a dropped
 # obstruction layer in the LEF, a net renamed in the SPEF and a port misspelt
 # in the SDC must each fail the read-back
-handoff-check-fault: $(HANDOFF_REPORTS)
+handoff-check-fault: $(HANDOFF_REPORTS) corner-trial-fault
 	@rm -rf $(HANDOFF_FAULTS)
 	@mkdir -p $(HANDOFF_FAULTS)
 	@$(PYTHON) scripts/check_views.py shift $(HANDOFF_TOP)/sft_top.ss.lib $(HANDOFF_FAULTS)/sft_top.ss.lib \
@@ -198,8 +277,15 @@ handoff-check-fault: $(HANDOFF_REPORTS)
 	    --keepout-layers M1,M2,M3,M4,M5,M6,M7 > $(HANDOFF_FAULTS)/dropped.rpt; then \
 	  echo "  dropped obstruction: the check passed, it missed the fault"; exit 1; \
 	fi
-	@grep -q '^FAIL  keepout' $(HANDOFF_FAULTS)/dropped.rpt
+	@grep -q '^FAIL  layers_inside' $(HANDOFF_FAULTS)/dropped.rpt
 	@echo "  dropped obstruction: $$(grep '^FAIL' $(HANDOFF_FAULTS)/dropped.rpt | tr '\n' ' ')"
+	@if $(PYTHON) scripts/check_lef_def.py --lef $(TOP_VIEWS)/sft_top.lef --def $(TOP)/final.def \
+	    --keepout-layers M1,M2,M3,M4,M5,M6,M7 > $(HANDOFF_FAULTS)/rectangle.rpt; then \
+	  echo "  rectangular abstract: the check passed, it missed the fault"; exit 1; \
+	fi
+	@grep -q '^FAIL  keepout' $(HANDOFF_FAULTS)/rectangle.rpt
+	@grep -q '^FAIL  footprint' $(HANDOFF_FAULTS)/rectangle.rpt
+	@echo "  rectangular abstract: $$(grep '^FAIL' $(HANDOFF_FAULTS)/rectangle.rpt | cut -c1-60 | tr '\n' ' ')"
 	@cp doc/integration_pins.rst $(HANDOFF_FAULTS)/pins.rst
 	@sed -i '0,/^south  scan_in\[3:0\]  /s/102.492/102.500/' $(HANDOFF_FAULTS)/pins.rst
 	@! cmp -s doc/integration_pins.rst $(HANDOFF_FAULTS)/pins.rst

@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -84,6 +85,7 @@ class Macro:
         self.foreign = (0.0, 0.0)
         self.pins = {}
         self.obs = defaultdict(list)
+        self.symmetry = []
         self.unsupported = []
 
 
@@ -171,6 +173,8 @@ def read_macro(tokens, index, library):
             macro.origin = (float(words[1]), float(words[2]))
         elif words[0] == "FOREIGN" and len(words) >= 4:
             macro.foreign = (float(words[2]), float(words[3]))
+        elif words[0] == "SYMMETRY":
+            macro.symmetry = words[1:]
     library.macros[macro.name] = macro
     return index + 2
 
@@ -293,8 +297,13 @@ def shrink(box, tolerance):
 
 
 class Inside:
-    def __init__(self, macro, library, scale, cut_layers):
+    def __init__(self, macro, library, scale, cut_layers, layout=None):
         self.scale = scale
+        self.layout = layout
+        self.corner = None
+        self.corner_gap = {}
+        self.corner_inside = Counter()
+        self.corner_problem = None
         self.tolerance = TOLERANCE_UM * scale
         self.cut_layers = cut_layers
         self.types = {name: entry["type"] for name, entry in library.layers.items()}
@@ -330,6 +339,7 @@ class Inside:
             self.via_shapes[layer] += 1
         else:
             self.wires[layer] += 1
+        self.near_corner(layer, box)
         probe = shrink(box, self.tolerance)
         region = self.obs.get(layer)
         if region is not None and region.covers(probe):
@@ -341,6 +351,27 @@ class Inside:
         self.uncovered[layer] += 1
         if len(self.examples) < EXAMPLES:
             self.examples.append(f"{net} {layer} {box_text(box, self.scale)}")
+
+
+    def near_corner(self, layer, box):
+        if self.layout is None or self.corner is False:
+            return
+        if self.corner is None:
+            rects = [block["rect"] for block in self.layout.blockages if block["kind"] == "placement"]
+            if "BLOCKAGES" not in self.layout.sections:
+                self.corner_problem = "the DEF has routing before its BLOCKAGES, distances to the keep-out not measured"
+            self.corner = rects[0] if len(rects) == 1 and "BLOCKAGES" in self.layout.sections else False
+            if self.corner is False:
+                return
+        x1, y1, x2, y2 = self.corner
+        gap_x = max(x1 - box[2], box[0] - x2, 0)
+        gap_y = max(y1 - box[3], box[1] - y2, 0)
+        if gap_x == 0 and gap_y == 0 and box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1:
+            self.corner_inside[layer] += 1
+            return
+        gap = math.hypot(gap_x, gap_y)
+        if gap < self.corner_gap.get(layer, (math.inf,))[0]:
+            self.corner_gap[layer] = (gap, box)
 
 
 # ----------------------------------------------------------------------------
@@ -900,7 +931,15 @@ def check_pins(result, macro, layout):
         [f"... and {len(problems) - 8} more"] if len(problems) > 8 else []))
 
 
-def check_keepout(result, macro, layout, wanted_layers):
+def overlap_area(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+# The keep-out belongs to the chip: no OBS of its blocked layers may reach
+# into it, and the placement footprint (OVERLAP) is the outline without it.
+def check_keepout(result, macro, layout, inside, wanted_layers):
     scale = layout.scale
     tolerance = TOLERANCE_UM * scale
     if not layout.blockages and not wanted_layers:
@@ -913,28 +952,75 @@ def check_keepout(result, macro, layout, wanted_layers):
     outline = (0, 0, round(width * scale), round(height * scale))
     problems = []
     layers = set()
-    placement = 0
+    placement = []
     for block in layout.blockages:
-        probe = shrink(block["rect"], tolerance)
         if block["polygon"]:
             problems.append(f"{block['kind']} blockage {box_text(block['rect'], scale)} is a polygon, held by its box")
         if block["kind"] == "placement":
-            placement += 1
-            if not union_covers(probe, [outline]):
+            placement.append(block["rect"])
+            if not union_covers(shrink(block["rect"], tolerance), [outline]):
                 problems.append(f"placement blockage {box_text(block['rect'], scale)} outside the outline")
             continue
         layers.add(block["layer"])
-        rects = [rect for rect in obs.get(block["layer"], []) if rect[0] <= probe[2] and rect[2] >= probe[0]
-                 and rect[1] <= probe[3] and rect[3] >= probe[1]]
-        if not union_covers(probe, rects):
-            problems.append(f"{block['layer']} blockage {box_text(block['rect'], scale)} not covered by OBS")
+        for rect in obs.get(block["layer"], []):
+            if overlap_area(rect, shrink(block["rect"], tolerance)):
+                problems.append(f"{block['layer']} OBS {box_text(rect, scale)} reaches into the keep-out "
+                                f"{box_text(block['rect'], scale)}")
     missing = [layer for layer in wanted_layers if layer not in layers]
     if missing:
         problems.append(f"no routing blockage on {','.join(missing)}")
-    ordered = sorted(layers, key=lambda name: (len(name), name))
-    text = (f"{len(layout.blockages)} blockages ({placement} placement, routing on {','.join(ordered) or 'no layer'}), "
-            f"{counted(len(problems), 'problem')}")
-    result.item("keepout", not problems, text, problems[:8])
+    if len(placement) != 1:
+        problems.append(f"{len(placement)} placement blockages, one keep-out expected")
+    details = list(problems[:8])
+    if inside.corner_problem:
+        problems.append(inside.corner_problem)
+        details.append(inside.corner_problem)
+    order = lambda name: (len(name), name)
+    for layer in sorted(set(inside.corner_gap) | set(inside.corner_inside), key=order):
+        gap = inside.corner_gap.get(layer)
+        text = f"{layer}: nearest shape outside {um(gap[0], scale)} um away {box_text(gap[1], scale)}" if gap else \
+            f"{layer}: no shape outside"
+        if inside.corner_inside[layer]:
+            text += f", {inside.corner_inside[layer]} shapes inside"
+            if layer in layers:
+                problems.append(f"{layer} has {inside.corner_inside[layer]} shapes inside the keep-out")
+        details.append(text)
+    ordered = sorted(layers, key=order)
+    text = (f"{len(layout.blockages)} blockages ({len(placement)} placement, routing on "
+            f"{','.join(ordered) or 'no layer'}), free of OBS on those layers, {counted(len(problems), 'problem')}")
+    result.item("keepout", not problems, text, details)
+
+
+def check_footprint(result, macro, layout):
+    scale = layout.scale
+    width, height = macro.size if macro.size else (0.0, 0.0)
+    outline = (0, 0, round(width * scale), round(height * scale))
+    keepouts = [block["rect"] for block in layout.blockages if block["kind"] == "placement"]
+    footprint = [tuple(round(value * scale) for value in rect) for rect in macro.obs.get("OVERLAP", [])]
+    symmetry = " ".join(macro.symmetry) or "none"
+    if not footprint:
+        state = None if not keepouts else False
+        result.item("footprint", state, f"no OVERLAP, the footprint is the SIZE rectangle; symmetry {symmetry}" +
+                    ("" if state is None else ", but the DEF has a placement keep-out that the chip must get"))
+        return
+    problems = []
+    area = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in footprint)
+    overlaps = sum(overlap_area(first, second) for index, first in enumerate(footprint)
+                   for second in footprint[index + 1:])
+    wanted = (outline[2] * outline[3]) - sum(overlap_area(outline, keepout) for keepout in keepouts)
+    for rect in footprint:
+        if not union_covers(rect, [outline]):
+            problems.append(f"OVERLAP {box_text(rect, scale)} outside the outline")
+        for keepout in keepouts:
+            if overlap_area(rect, keepout):
+                problems.append(f"OVERLAP {box_text(rect, scale)} reaches into the keep-out {box_text(keepout, scale)}")
+    if overlaps or area != wanted:
+        problems.append(f"OVERLAP covers {um(area - overlaps, scale * scale)} um2 once, the outline without the "
+                        f"keep-out is {um(wanted, scale * scale)} um2")
+    text = (f"OVERLAP of {len(footprint)} rectangles, {um(area, scale * scale)} um2, is the outline without "
+            f"{counted(len(keepouts), 'keep-out')}; symmetry {symmetry}") if not problems else \
+        f"{counted(len(problems), 'problem')} in the OVERLAP footprint; symmetry {symmetry}"
+    result.item("footprint", not problems, text, problems[:8])
 
 
 def check_inside(result, macro, layout, inside):
@@ -994,7 +1080,7 @@ def run_check(args):
         if name not in library.macros:
             raise SystemExit(f"check_lef_def: {args.lef} has no MACRO {name}")
         holder["macro"] = library.macros[name]
-        return Inside(holder["macro"], library, layout.scale, args.cut_layers)
+        return Inside(holder["macro"], library, layout.scale, args.cut_layers, layout)
 
     layout, inside = read_def(args.def_file, library, make_inside)
     macro = holder["macro"]
@@ -1002,7 +1088,8 @@ def run_check(args):
     result = Result()
     check_outline(result, macro, layout)
     check_pins(result, macro, layout)
-    check_keepout(result, macro, layout, wanted_layers)
+    check_keepout(result, macro, layout, inside, wanted_layers)
+    check_footprint(result, macro, layout)
     check_inside(result, macro, layout, inside)
 
     print(f"macro {macro.name}, technology LEF {tech or 'none'}")
