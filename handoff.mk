@@ -173,6 +173,26 @@ $(TRIAL)/%.rpt: $(TRIAL_INPUTS)
 	@grep -q '^trial passed' $(TRIAL)/$*.rpt || { cat $(TRIAL)/$*.rpt; exit 1; }
 	@sed 's/^/    /' $(TRIAL)/$*.rpt $(TRIAL)/$*.orientation.rpt
 
+# An option for a derivative, not built: with the M9 straps centred on M9
+# tracks (0.036 um east), MY keeps pins, straps and rows on the chip's grids
+# at an origin 0.648 um past the grid of R0, at the present width
+TRIAL_OPTION_ORIGIN := 9.288 11.07
+
+$(TRIAL)/option_my.rpt: $(TRIAL_INPUTS)
+	@mkdir -p $(TRIAL)/option
+	@echo "  corner trial of the MY option"
+	@$(PYTHON) scripts/check_lef_def.py damage --lef $(HANDOFF_TOP)/sft_top.lef --out $(TRIAL)/option/vdd.lef \
+	  --move-pin VDD --dx 0.036 > /dev/null
+	@$(PYTHON) scripts/check_lef_def.py damage --lef $(TRIAL)/option/vdd.lef --out $(TRIAL)/option/sft_top.lef \
+	  --move-pin VSS --dx 0.036 > /dev/null
+	@$(call corner_trial,option_my,MY,0,$(TRIAL)/option/sft_top.lef,$(TRIAL)/tech.lef,$(TRIAL_OPTION_ORIGIN)) \
+	  || { tail -20 $(TRIAL)/option_my.log; exit 1; }
+	@$(PYTHON) scripts/check_orientation.py --chip-def $(TRIAL)/option_my.def --lef $(TRIAL)/option/sft_top.lef \
+	  --block-def $(TOP)/final.def --corner-at northwest > $(TRIAL)/option_my.orientation.rpt \
+	  || { cat $(TRIAL)/option_my.orientation.rpt; exit 1; }
+	@grep -q '^trial passed' $(TRIAL)/option_my.rpt || { cat $(TRIAL)/option_my.rpt; exit 1; }
+	@tail -1 $(TRIAL)/option_my.orientation.rpt | sed 's/^/    /'
+
 # The monitor moved 1 um into the block, the rectangular abstract of release
 # 1.0 and the kit's technology without OVERLAP must each fail the trial; an
 # origin 0.024 um off the grid and MY must fail the orientation check
@@ -218,7 +238,7 @@ $(HANDOFF_CHECK)/pins.rpt: $(HANDOFF)/manifest.sha256 scripts/lef_pins.py doc/in
 # ------------------------------------------------------------------------------
 
 HANDOFF_REPORTS := $(HANDOFF_CHECK)/views.rpt $(HANDOFF_CHECK)/lef.sft_top.rpt $(HANDOFF_CHECK)/lef.sft_tile.rpt \
-                   $(TRIAL)/r0.rpt $(TRIAL)/mx.rpt \
+                   $(TRIAL)/r0.rpt $(TRIAL)/mx.rpt $(TRIAL)/option_my.rpt \
                    $(foreach read,$(HANDOFF_READS),$(HANDOFF_CHECK)/read.$(read).log) $(HANDOFF_CHECK)/pins.rpt
 
 handoff-check: $(HANDOFF_REPORTS)

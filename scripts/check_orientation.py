@@ -33,10 +33,9 @@ class Placed:
             raise SystemExit(f"check_orientation: orientation {self.orient} turns the block across its tracks")
         return (x1 + self.x, y1 + self.y, x2 + self.x, y2 + self.y)
 
-    def row_orient(self, orient):
-        if self.orient in ("FS", "S"):
-            return {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}[orient]
-        return orient
+    # Rails follow the mirror about the x axis alone, so a row is named by it
+    def row_flipped(self, orient):
+        return (orient in ("FS", "S")) != (self.orient in ("FS", "S"))
 
 
 # ----------------------------------------------------------------------------
@@ -143,17 +142,16 @@ def main():
     chip_rows = sorted(chip["rows"], key=lambda row: row[1])
     row_y0, row_x0, site_x = chip_rows[0][1], chip_rows[0][0], chip_rows[0][4]
     row_height = chip_rows[1][1] - chip_rows[0][1]
-    first_orient = chip_rows[0][2]
-    other = {"N": "FS", "FS": "N"}
+    first_flipped = chip_rows[0][2] in ("FS", "S")
     bad = []
-    for x, y, row_orient, _, _ in block["rows"]:
-        moved = placed.box((x, y, x, y + row_height))
+    for x, y, row_orient, count, step in block["rows"]:
+        moved = placed.box((x, y, x + count * step, y + row_height))
         steps, rest = divmod(moved[1] - row_y0, row_height)
-        wanted = first_orient if steps % 2 == 0 else other[first_orient]
-        got = placed.row_orient(row_orient)
+        wanted = first_flipped != (steps % 2 == 1)
+        got = placed.row_flipped(row_orient)
         if rest or (moved[0] - row_x0) % site_x or got != wanted:
             bad.append(f"row at {x / scale:g} {y / scale:g} um goes to {moved[0] / scale:g} {moved[1] / scale:g} um "
-                       f"{got}, chip row there is {wanted}")
+                       f"{'flipped' if got else 'upright'}, the chip's row there is {'flipped' if wanted else 'upright'}")
     item("rows", bool(block["rows"]) and not bad,
          f"{len(block['rows'])} rows, {len(bad)} off the chip's sites or against its row orientation", bad)
 
