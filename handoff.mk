@@ -8,7 +8,7 @@ HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
 RELEASE       := 1.1
 
-.PHONY: handoff handoff-check handoff-check-fault corner-trial-fault doc-pins
+.PHONY: handoff handoff-check handoff-check-fault corner-trial-fault corner-trial-pictures doc-pins
 
 # ------------------------------------------------------------------------------
 # Views
@@ -218,6 +218,12 @@ corner-trial-fault: $(TRIAL_INPUTS)
 	  echo "  $$1: $$(grep '^FAIL' $(TRIAL)/fault/$$1.orientation.rpt | cut -c7-60 | tr -s ' ' | paste -sd ';')"; \
 	done
 	@echo "corner-trial-fault: every damaged trial failed"
+
+# Pictures of the trials for the integration notes
+corner-trial-pictures: $(TRIAL)/r0.rpt $(TRIAL)/mx.rpt scripts/trial_picture.tcl
+	$(foreach trial,r0 mx,TRIAL_TECH_LEF=$(TRIAL)/tech.lef TRIAL_BLOCK_LEF=$(HANDOFF_TOP)/sft_top.lef \
+	  TRIAL_MONITOR_LEF=tests/cases/monitor_standin.lef PICTURE_DEF=$(TRIAL)/$(trial).def \
+	  PICTURE_PNG=doc/images/corner_trial_$(trial).png $(VIEWER) scripts/trial_picture.tcl > $(TRIAL)/$(trial).picture.log 2>&1;)
 
 # ------------------------------------------------------------------------------
 # Pin table of the integration notes
