@@ -20,9 +20,11 @@ ports, registers and handshakes are given in the ypsilanti-SFT Interface
 Specification.
 
 The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-of the block and of the tile (section 9). Both levels were signed off at the
-release bars in run 025, the release run of release 1.0 (ypsilanti-SFT
-Release 1.0 Notes), and each figure below names the run that made it.
+of the block and of the tile (section 9). These notes describe release 1.1,
+whose layout is that of release 1.0 and whose LEF and SDC of the block were
+written anew for the chip (ypsilanti-SFT Release Notes). Both levels were
+signed off at the release bars in run 025 and again in the release run of
+1.1, and each figure below names the run that made it.
 
 2. Outline and placement
 ========================
@@ -30,73 +32,133 @@ Release 1.0 Notes), and each figure below names the run that made it.
 2.1 Outline
 -----------
 
-The block is a rectangle of 316.224 x 306.72 um (96,992.2 um2) in its LEF
-(run 025). The outline is frozen, and its sizes are derived in the
-ypsilanti-SFT Design Plan, section 5.1. The signal pins are on M5 at the
-south and north edges, and the supply pins are M9 straps over the whole
-height. The LEF obstructs the whole outline on M1 to M9, so the chip cannot
-route over the block on any of these layers.
+The block's outline is 316.224 x 306.72 um (96,992.2 um2, run 025), frozen
+and derived in the ypsilanti-SFT Design Plan, section 5.1. The LEF gives
+this rectangle as ``SIZE`` and the block's footprint as an ``OVERLAP``
+obstruction of the outline less the northeast corner of section 2.3, so the
+block is L-shaped to a placer. The signal pins are on M5 at the south and
+north edges, and the supply pins are M9 straps over the whole height. The
+LEF obstructs the footprint on M1 to M9 and on the implant layers, and in
+the corner only the shapes of the M8 and M9 mesh, so the chip can route over
+the block on none of these layers.
+
+A placer reads the ``OVERLAP`` obstruction only where the technology LEF
+declares a layer of type ``OVERLAP``. The ASAP7 technology LEF has that
+declaration commented out, and the chip's copy must restore those three
+lines. A reader without the layer warns, drops the ``OVERLAP`` obstruction
+and keeps the others, because it is the last one in the LEF, and then takes
+the rectangle as the footprint, so that a cell in the corner overlaps the
+block (trial ``r0_kit_technology`` of section 9.4).
 
 2.2 Orientation
 ---------------
 
-M5 and M9 both run vertically in ASAP7, at pitches of 0.048 um and 0.08 um.
-The pins of the block are centred on M5 tracks, with their west edges on
-multiples of 0.048 um from the origin of the block, and both edges of each
-supply strap lie on multiples of 0.08 um. Pins and straps therefore stay on
-the grids of the chip when the origin of the block lies on a multiple of 0.24
-um across, the least common multiple of the two pitches, and the orientation
-keeps them vertical.
+M5 and M9 both run vertically in ASAP7, at pitches of 0.048 um and 0.08 um,
+and the rows have sites of 0.054 um and a height of 0.27 um. Inside the
+block the signal pins are centred on M5 tracks, each supply strap lies 0.044
+um off an M9 track with both edges on multiples of 0.08 um, and the rows
+start at the block's west edge every 0.27 um from y 0.27 um, the lowest one
+upright (N). The block keeps all of this on the chip's grids when its origin
+lies on the grid below, with the chip's tracks and rows made as the ASAP7
+platform makes them from the chip's origin.
 
-The width is 6,588 M5 pitches but 3,952.8 M9 pitches. A mirror about the
-vertical axis moves the pins half an M5 pitch off their tracks, which an
-origin shifted by 0.024 um would restore, and the straps 0.016 um off the M9
-grid, which an origin shifted by 0.016 um plus a multiple of 0.08 um would
-restore. No origin meets both conditions, so MY and R180 cannot keep the
-pins and the straps on their grids together. A quarter turn brings the pins
-to the west and east edges, across the direction of M5, and turns the M9
-straps horizontal. The orientations compare as follows.
+* x is a multiple of 2.16 um, the least common multiple of the M5, M9 and
+  site pitches.
+* y is on a row boundary at which the chip's row is flipped (FS), which is
+  an odd multiple of 0.27 um when the chip's first row at y 0 is upright.
+  The block's rows then continue the chip's rows, and the rails of the
+  block's west and east edges meet chip rails of the same supply.
 
-==========================  ===================  ===================  ============================
-Orientation (DEF)           M5 pins              M9 straps            Status
-==========================  ===================  ===================  ============================
-R0 (N)                      on tracks            on the grid          signed off (run 025)
-MX (FS)                     on tracks            on the grid          possible, not checked
-MY (FN), R180 (S)           need 0.024 um shift  need 0.016 um shift  not usable, shifts conflict
-R90, R270, MXR90, MYR90     across M5            horizontal           not usable
-==========================  ===================  ===================  ============================
+The LEF states ``SYMMETRY X``, so R0 and MX are allowed. The orientations
+compare as follows (run 026).
+
+==========================  ==================  ==================  =============================================
+Orientation (DEF)           M5 pins             M9 straps           Status
+==========================  ==================  ==================  =============================================
+R0 (N)                      on tracks           on the grid         signed off (run 025), trial passed (run 026)
+MX (FS)                     on tracks           on the grid         trial passed (run 026), stated in the LEF
+MY (FN), R180 (S)           0.024 um off        0.016 um off        not usable, not stated in the LEF
+R90, R270, MXR90, MYR90     across M5           horizontal          not usable
+==========================  ==================  ==================  =============================================
 
 In MX the pins of the south edge come to the north edge and those of the
-north edge to the south, and the reserved corner of section 2.3 moves to the
-southeast. No run has checked the
-block in MX. Note that the LEF states no ``SYMMETRY``, which under the LEF
-rules allows R0 alone, so a tool that honours the statement needs
-``SYMMETRY X`` in the chip's copy of the abstract before it accepts MX.
+north edge to the south, and the reserved corner moves to the southeast.
+The trial of run 026 placed the block in MX at x 8.64 um and y 11.07 um,
+found every pin on an M5 track of the chip, every strap on the chip's M9
+grid, every row on the chip's sites with the chip's row orientation and the
+corner at the southeast, and placed and routed a cell in that corner (section
+2.3). The same check fails with the origin 0.024 um off the grid and in MY.
+
+A mirror about the vertical axis takes the block's x to X + W - x, where X is
+the origin and W the width. The pins stay on M5 tracks only if X + W is an
+odd multiple of 0.024 um, and the straps keep their place on the M9 grid
+only if X + W is a multiple of 0.08 um. No X meets both, whatever the
+width, so MY and R180 stay unusable in this release. The nearest width that
+is a multiple of 0.24 um and still fits the die-area goal, 316.08 um (96,948
+um2), would not change that, and would also take the rows off the site grid
+under a mirror. What would make MY and R180 usable in a derivative is the
+straps centred on M9 tracks, 0.036 um east of their present place. MY then
+keeps pins, straps and rows on the grids at the present width, with X 0.648
+um past a multiple of 2.16 um. The trial ``option_my`` of run 026 showed this
+on a copy of the LEF with the straps moved. That derivative was not built.
 
 2.3 Northeast corner
 --------------------
 
-The northeast corner of 25 x 25 um (x from 291.224 to 316.224 um, y from
-281.72 to 306.72 um) is reserved for the chip's process and temperature
-monitor. The block has no rows, cells or signal routing there. The corner
-holds a placement blockage and routing blockages on M1 to M7, and only the
-M8 and M9 supply mesh crosses it: two M8 straps (centred at y 290.262 and
-293.862 um), the M9 straps with west edges at x 294.4 and 312.4 um, part of
-the strap at x 290.8 um, and the V8 vias between them.
+The northeast corner of 25 x 25 um (x 291.224 to 316.224 um, y 281.72 to
+306.72 um in R0, y 0 to 25 um in MX) is reserved for the chip's process and
+temperature monitor. The block has no rows, cells or signal routing there,
+and the LEF leaves it to the chip: no footprint, and no obstruction on M1 to
+M7 or on the implant layers. Only the M8 and M9 supply mesh of the block
+crosses the corner, and the LEF obstructs those two layers over its shapes
+alone. The figures below come from the LEF written by ``make handoff`` and
+its check against the final layout (run 026).
 
-The monitor and its wiring must keep to M1 to M7 inside the corner. The chip
-must keep its own M8 and M9 wiring out of the corner, because the mesh of the
-block occupies those layers there. Wires to the monitor leave the corner
-across the north or east edge of the block, because the rest of the outline
-belongs to the block on all layers.
+==========  ==========================================================  ===============================================
+Layer       Shapes of the block in the corner (R0)                      Free for the chip (centre lines)
+==========  ==========================================================  ===============================================
+M1 to M7    none                                                        the whole corner
+M8          VDD and VSS straps, 1.6 um, y 289.462 to 291.062 and        y 281.78 to 288.442 and 295.682 to 306.72,
+            293.062 to 294.662, and their V8 landings                   222 tracks at 0.08 um
+M9          VSS x 290.8 to 292.4 (across the west edge), VDD x 294.4    x 297.02 to 311.38 and 315.02 to 316.224,
+            to 296.0, VSS x 312.4 to 314.0                              196 tracks at 0.08 um
+==========  ==========================================================  ===============================================
 
-The LEF is a rectangle and does not carve the corner out. Its obstructions
-cover the whole outline on M1 to M9, corner included, so a placer and router
-that read it will place and route nothing inside the outline. Placing the
-monitor in the corner needs the chip's own placement rule there, such as a
-cut-out in the chip's copy of the abstract, and the DRC of the chip must then
-check the monitor against the M8 straps of the block. This is a limitation
-of the abstract, not a feature.
+The free centre lines keep the kit's spacing of 1.0 um from the 1.6 um
+straps along a run of 25 um, and the minimum spacing from the obstructions
+of the footprint at the corner's south and west edges.
+
+The block's own shapes come closest to the corner's edges as follows: 0.018
+um on M1 and M2 (the rails of the top row, west of the corner), 0.087 to
+0.098 um on M3 to M5 (below the corner), 0.072 um on M6 and 0.104 um on M7
+(west of it). The obstructions of the footprint reach the corner's edges, so
+a router keeps the chip's wires a spacing away from them, but the monitor's
+own shapes must keep each layer's spacing from the corner's west and south
+edges. The stand-in monitor of the trial keeps 0.1 um.
+
+The monitor is supplied by the chip from above. The chip's grid over the
+block (section 4.1) reaches the corner, and the chip drops its own VDD and
+VSS through V9 onto M9 and M8 shapes in the free tracks of the corner and
+down to the monitor's supply pins. The block's M9 straps in the corner carry
+the same VDD and VSS but are obstructed there, so the monitor is not tapped
+onto them. The monitor's signal wires leave the corner on M1 to M7 across
+the open edges, north or east in R0 and south or east in MX. The block has
+no pins on its east edge, and its nearest north pin (``scan_out[4]``) lies
+77.5 um west of the corner.
+
+The trial of run 026 placed a 25 x 25 um stand-in monitor (two pins on M4 in
+its middle, obstructions on M1 to M3) in the corner of a chip that reads
+only the block's hand-off LEF and the kit, and routed one wire from it
+across the north edge (R0) or the south edge (MX) and one across the east
+edge, on M2 to M7. The placement was legal against the block and the router
+left no violation. The trial fails with the monitor moved 1 um into the
+block, with the rectangular LEF of release 1.0 and with the kit's technology
+LEF as delivered (section 9.4). The pictures show the R0 trial around the
+monitor, with the M8 and M9 mesh crossing the corner.
+
+.. image:: images/corner_trial_r0.png
+   :width: 300
+   :alt: stand-in monitor in the corner, R0
 
 3. Pins
 =======

@@ -342,9 +342,16 @@ ECO repair                     ``make tile-eco-fault``     a report of a copied-
                                ``make top-eco-fault``      left after repair, routing violations, an empty
                                                            report (run 023)
 hand-off read-back             ``make handoff-check``      a block view table shifted by 10 ps, a pin moved
-                                                           and an obstruction layer dropped in the LEF, a net
-                                                           renamed in the SPEF, a port misspelt in the SDC,
-                                                           an edited pin table (``make handoff-check-fault``)
+                                                           and an obstruction layer dropped in the LEF, the
+                                                           rectangular LEF of release 1.0, a net renamed in
+                                                           the SPEF, a port misspelt in the SDC, an edited
+                                                           pin table (``make handoff-check-fault``)
+reserved corner trial          ``make handoff-check``      the monitor moved 1 um into the block in R0 and
+                                                           MX, the rectangular LEF of release 1.0, the kit's
+                                                           technology LEF without OVERLAP (``make
+                                                           corner-trial-fault``)
+block orientation              ``make handoff-check``      MX at an origin 0.024 um off the grid, MY
+                                                           (``make corner-trial-fault``)
 =============================  ==========================  ===================================================
 
 The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
