@@ -466,8 +466,9 @@ must take the polarity at each flop from the netlist.
 ---------
 
 ``make handoff`` collects the views of both levels into ``build/handoff``,
-together with ``manifest.sha256``, which holds the SHA-256 checksum of each
-file. The views of the block are listed below. ``sft_tile`` has the same
+together with ``RELEASE``, which names the release, and
+``manifest.sha256``, which holds the SHA-256 checksum of each file. The
+views of the block are listed below. ``sft_tile`` has the same
 set under its own name, because the netlist and GDS of the block
 instantiate the tile and flat timing or gate-level simulation of the block
 needs its views.
@@ -476,7 +477,8 @@ needs its views.
 File                                    Contents
 ======================================  ================================================
 ``sft_top.gds``                         layout with the tile, SRAMs as references only
-``sft_top.lef``                         abstract with outline, pins and obstructions
+``sft_top.lef``                         abstract with outline, L-shaped footprint, pins
+                                        and obstructions (section 2)
 ``sft_top.ss.lib``, ``.tt.lib``,        timing views at each corner
 ``.ff.lib``
 ``sft_top.v``                           final netlist with the scan chains
@@ -531,10 +533,16 @@ Liberty views            the block's view at each corner against the block
                          netlist and SPEF in each tile instance, on every port
                          arc within 5 ps (the tile's views are held to the
                          tile's layout in the same way)
-LEF                      outline, layer and boxes of every pin, the keep-out's
-                         blockages and every wire and via of the final DEF
-                         covered by the obstructions of its layer, for both
-                         levels
+LEF                      outline, layer and boxes of every pin, every wire and
+                         via of the final DEF covered by an obstruction of its
+                         layer or a pin, for both levels; for the block also
+                         the footprint equal to the outline less the keep-out,
+                         and no obstruction of M1 to M7 inside the keep-out
+Corner trial             a chip reading the block's LEF places a stand-in
+                         monitor in the corner and routes two wires from it
+                         across the open edges, in R0 and MX (section 2.3)
+Orientation              the block placed by each trial keeps its pins, straps,
+                         rows and corner on the chip's grids (section 2.2)
 Netlist, SPEF and SDC    each level, mode and corner read together by the
                          timer with no warning, every loaded net annotated
 Pin table                section 3 regenerated from the LEF and Liberty equals
@@ -543,8 +551,12 @@ Pin table                section 3 regenerated from the LEF and Liberty equals
 
 The damaged views are a setup table of ``strip_data[5]`` shifted by 10 ps, a
 net renamed in the SPEF, a port misspelt in the SDC, the ``clk`` pin moved by
-0.1 um and the M3 obstruction dropped from the LEF, and one offset edited in
-the pin table. The figures of the read-back are given in the release notes.
+0.1 um and the M3 obstruction dropped from the LEF, the rectangular LEF of
+release 1.0, and one offset edited in the pin table. The corner trial fails
+with the monitor moved 1 um into the block in R0 and in MX, with the LEF of
+release 1.0 and with the kit's technology LEF as delivered, and the
+orientation check fails with the origin 0.024 um off the grid and in MY.
+The figures of the read-back are given in the release notes.
 
 The reset inputs are listed by the Liberty comparison and not compared,
 because their bound is the maximum delay of section 6.2, which no Liberty
