@@ -8,6 +8,8 @@ HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
 RELEASE       := 1.1
 
+include sdc.mk
+
 .PHONY: handoff handoff-check handoff-check-fault corner-trial-fault corner-trial-pictures doc-pins
 
 # ------------------------------------------------------------------------------
@@ -24,12 +26,12 @@ HANDOFF_INPUTS := $(TILE)/final.gds $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft
 # and the checksums of every file. The block's LEF leaves the reserved corner
 # to the chip and allows MX, which the corner trial below holds.
 $(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(TOP)/final.$(corner).spef) \
-                            $(TOP)/final.def scripts/handoff_lef.py scripts/check_lef_def.py
+                            $(TOP)/final.def scripts/handoff_lef.py scripts/check_lef_def.py $(HANDOFF_SDC_FILES)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_CHECK)
 	echo "ypsilanti-SFT hand-off views, release $(RELEASE)" > $(HANDOFF)/RELEASE
 	cp $(TILE)/final.gds $(HANDOFF_TILE)/sft_tile.gds
-	cp $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft_tile.v constraints/sft_tile.func.sdc constraints/sft_tile.shift.sdc \
+	cp $(TILE_VIEWS)/sft_tile.lef $(TILE_VIEWS)/sft_tile.v $(filter $(HANDOFF_SDC)/sft_tile.%,$(HANDOFF_SDC_FILES)) \
 	  $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib $(TILE_VIEWS)/sft_tile.$(corner).spef) \
 	  $(HANDOFF_TILE)/
 	cp $(TOP)/final.gds $(HANDOFF_TOP)/sft_top.gds
@@ -37,7 +39,7 @@ $(HANDOFF)/manifest.sha256: $(HANDOFF_INPUTS) $(foreach corner,$(TOP_CORNERS),$(
 	$(foreach corner,$(TOP_CORNERS),cp $(TOP)/final.$(corner).spef $(HANDOFF_TOP)/sft_top.$(corner).spef;)
 	$(PYTHON) scripts/handoff_lef.py --lef $(TOP_VIEWS)/sft_top.lef --def $(TOP)/final.def --symmetry X \
 	  --release $(RELEASE) --out $(HANDOFF_TOP)/sft_top.lef --report $(HANDOFF_CHECK)/corner.rpt > /dev/null
-	cp constraints/sft_top.func.sdc constraints/sft_top.shift.sdc \
+	cp $(filter $(HANDOFF_SDC)/sft_top.%,$(HANDOFF_SDC_FILES)) \
 	  $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/sft_top.$(corner).lib) $(HANDOFF_TOP)/
 	cd $(HANDOFF) && find . -type f ! -name 'manifest.sha256*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256.new
 	mv $(HANDOFF)/manifest.sha256.new $@
@@ -51,15 +53,15 @@ handoff: $(HANDOFF)/manifest.sha256
 
 # The block is timed flat from the hand-off files, with the tile's netlist
 # and SPEF in each tile instance, from the SDC that the views were written
-# from, which is the functional one without its driving cell
+# from, which is the sign-off's functional one without its driving cell
 handoff_measure = VIEW_DESIGN=sft_top VIEW_CORNER=$(1) VIEW_NETLIST=$(HANDOFF_TOP)/sft_top.v \
   VIEW_SDC=$(HANDOFF_CHECK)/views.sdc VIEW_SPEF=$(HANDOFF_TOP)/sft_top.$(1).spef \
   VIEW_TILE_NETLIST=$(HANDOFF_TILE)/sft_tile.v VIEW_TILE_SPEF=$(HANDOFF_TILE)/sft_tile.$(1).spef \
   VIEW_TIMING=$(HANDOFF_CHECK)/views.$(1).tsv $(LAYOUT) scripts/check_views.tcl
 
-$(HANDOFF_CHECK)/views.sdc: $(HANDOFF)/manifest.sha256
+$(HANDOFF_CHECK)/views.sdc: $(HANDOFF)/manifest.sha256 constraints/sft_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(HANDOFF_TOP)/sft_top.func.sdc > $@
+	grep -v '^set_driving_cell' constraints/sft_top.func.sdc > $@
 
 $(HANDOFF_CHECK)/views.%.tsv: $(HANDOFF)/manifest.sha256 $(HANDOFF_CHECK)/views.sdc scripts/check_views.tcl
 	$(call run_logged,$(HANDOFF_CHECK)/views.$*.log,$(call handoff_measure,$*))
@@ -113,10 +115,11 @@ handoff_read = READ_DESIGN=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_NETLIST=$(4
 # netlist lacks, a cell without a view) fails the read, except those that
 # tools/tools.mk lists with their reasons
 define handoff_read_rule
-$(HANDOFF_CHECK)/read.$(1).$(2).$(3).log: $(HANDOFF)/manifest.sha256 scripts/read_views.tcl scripts/annotation.tcl
+$(HANDOFF_CHECK)/read.$(1).$(2).$(3).log: $(HANDOFF)/manifest.sha256 scripts/read_views.tcl scripts/annotation.tcl \
+                                          scripts/handoff_views.tcl
 	@mkdir -p $$(@D)
 	@echo "  read $(1) $(2) $(3)"
-	@$$(call handoff_read,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).$(3).spef,$(HANDOFF)/$(1)/$(1).$(2).sdc,$$@.new) \
+	@$$(call handoff_read,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).$(3).spef,$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc,$$@.new) \
 	  || { tail -20 $$@.new; exit 1; }
 	@if $$(call layout_log_problems,$$@.new); then echo "    warnings in $$@.new"; exit 1; fi
 	@grep -e '^read $(1)' -e '^ports without' $$@.new | sed 's/^/    /'
@@ -245,6 +248,7 @@ $(HANDOFF_CHECK)/pins.rpt: $(HANDOFF)/manifest.sha256 scripts/lef_pins.py doc/in
 
 HANDOFF_REPORTS := $(HANDOFF_CHECK)/views.rpt $(HANDOFF_CHECK)/lef.sft_top.rpt $(HANDOFF_CHECK)/lef.sft_tile.rpt \
                    $(TRIAL)/r0.rpt $(TRIAL)/mx.rpt $(TRIAL)/option_my.rpt \
+                   $(foreach read,$(SLACK_READS),$(HANDOFF_SDC_CHECK)/$(read).rpt) \
                    $(foreach read,$(HANDOFF_READS),$(HANDOFF_CHECK)/read.$(read).log) $(HANDOFF_CHECK)/pins.rpt
 
 handoff-check: $(HANDOFF_REPORTS)
@@ -266,7 +270,7 @@ handoff_read_fails = { ! $(call handoff_read,sft_top,func,ss,$(HANDOFF_TOP)/sft_
 # A shifted setup table in the slow view, a moved pin and a dropped
 # obstruction layer in the LEF, a net renamed in the SPEF and a port misspelt
 # in the SDC must each fail the read-back
-handoff-check-fault: $(HANDOFF_REPORTS) corner-trial-fault
+handoff-check-fault: $(HANDOFF_REPORTS) corner-trial-fault handoff-sdc-fault
 	@rm -rf $(HANDOFF_FAULTS)
 	@mkdir -p $(HANDOFF_FAULTS)
 	@$(PYTHON) scripts/check_views.py shift $(HANDOFF_TOP)/sft_top.ss.lib $(HANDOFF_FAULTS)/sft_top.ss.lib \
@@ -279,12 +283,12 @@ handoff-check-fault: $(HANDOFF_REPORTS) corner-trial-fault
 	@grep -q ' passed, 1 failed' $(HANDOFF_FAULTS)/views.rpt
 	@echo "  shifted table: $$(grep ' passed, ' $(HANDOFF_FAULTS)/views.rpt)"
 	@sed '0,/^\*1 /s/^\*1 \(.*\)$$/*1 \1_renamed/' $(HANDOFF_TOP)/sft_top.ss.spef > $(HANDOFF_FAULTS)/sft_top.ss.spef
-	@if ! $(call handoff_read_fails,$(HANDOFF_FAULTS)/sft_top.ss.spef,$(HANDOFF_TOP)/sft_top.func.sdc,$(HANDOFF_FAULTS)/spef.log); then \
+	@if ! $(call handoff_read_fails,$(HANDOFF_FAULTS)/sft_top.ss.spef,$(HANDOFF_TOP)/sft_top.func.ss.sdc,$(HANDOFF_FAULTS)/spef.log); then \
 	  echo "  renamed net: the read passed, the check missed the fault"; exit 1; \
 	fi
 	@echo "  renamed net: $$($(call layout_log_problems,$(HANDOFF_FAULTS)/spef.log) | head -1)"
-	@sed 's/get_ports res_ready\]/get_ports res_reddy]/' $(HANDOFF_TOP)/sft_top.func.sdc > $(HANDOFF_FAULTS)/sft_top.func.sdc
-	@! cmp -s $(HANDOFF_TOP)/sft_top.func.sdc $(HANDOFF_FAULTS)/sft_top.func.sdc
+	@sed 's/get_ports res_ready\]/get_ports res_reddy]/' $(HANDOFF_TOP)/sft_top.func.ss.sdc > $(HANDOFF_FAULTS)/sft_top.func.sdc
+	@! cmp -s $(HANDOFF_TOP)/sft_top.func.ss.sdc $(HANDOFF_FAULTS)/sft_top.func.sdc
 	@if ! $(call handoff_read_fails,$(HANDOFF_TOP)/sft_top.ss.spef,$(HANDOFF_FAULTS)/sft_top.func.sdc,$(HANDOFF_FAULTS)/sdc.log); then \
 	  echo "  misspelt port: the read passed, the check missed the fault"; exit 1; \
 	fi

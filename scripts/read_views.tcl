@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source scripts/annotation.tcl
+source scripts/handoff_views.tcl
 
 set_thread_count $threads
 
@@ -26,14 +27,7 @@ proc fail {text} {
 # Design
 # ------------------------------------------------------------------------------
 
-foreach file [concat [liberty_files $corner] [sram_liberty_files] $macro_libs] {
-  read_liberty $file
-}
-foreach file [concat [list $tech_lef] $cell_lefs $sram_lefs $macro_lefs] {
-  read_lef $file
-}
-read_verilog $netlist
-link_design $design
+read_handoff_level $design $corner $netlist $macro_libs $macro_lefs
 
 set ::clock_tree_built 1
 read_sdc $sdc
