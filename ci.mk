@@ -6,10 +6,10 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_GROUPS  ?= lock,design,bench,coverage,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early \
+.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff \
         tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
 
-ci: ci-model ci-sim ci-function ci-tile ci-top ci-early
+ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
@@ -68,6 +68,10 @@ ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-c
 ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
 
 ci-early: tile-early top-early
+
+# Both levels to their final layouts and hand-off views, read back as the
+# chip reads them, with the corner trial and the planted faults
+ci-handoff: handoff handoff-check handoff-check-fault
 
 # ------------------------------------------------------------------------------
 # Own simulations
