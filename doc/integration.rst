@@ -349,7 +349,7 @@ chip timing with the block in place              Liberty views at SS, TT and FF,
 chip clock tree                                  mean arrivals of section 5.2, or the
                                                  clock-tree-path arcs of the views
 constraints of the chip's logic at the boundary  budgets of section 6.1 from the mean arrival
-timing the block alone from netlist and SPEF     hand-off SDC of each mode (section 6.3)
+timing the block alone from netlist and SPEF     hand-off SDC of each mode and corner (section 6.3)
 ===============================================  ===============================================
 
 A chip SDC that states the boundary of the block must therefore count from
@@ -372,22 +372,47 @@ cycle.
 6.3 Hand-off SDC
 ----------------
 
-The hand-off SDC of each mode sources the SDC library of the sign-off
-command (``source /opt/signoff/sdc.tcl``) and sets ``clk_outside`` and
-``pclk_outside`` from its ``at_mean_arrival``. Once the clock tree is built
-(``::clock_tree_built`` set to 1 before the SDC is read), that procedure
-returns ``-clock clk -reference_pin`` with the clock pin of the register
-nearest the mean arrival at every corner. Before the tree it returns
-``-clock clk`` alone.
+The hand-off SDC of each level is given for each mode and corner
+(``sft_top.func.ss.sdc`` to ``sft_top.shift.ff.sdc``, and the same for
+``sft_tile``), and sources nothing. It carries the constraints of the
+sign-off, with each port budget counted from a register clock pin as
+standard SDC states it, for example::
 
-A chip team without that library removes the ``source`` line, sets
-``clk_outside`` to ``-clock clk`` and ``pclk_outside`` to ``-clock pclk``,
-and shifts each delay by the mean arrival of section 5.2 at the corner being
-timed. The mean is added to each input delay and subtracted from each
-output delay, maximum and minimum alike, which takes one SDC per corner. At
-SS, for example, the strip inputs become 888.6 ps maximum and 488.6 ps
-minimum, and the result outputs -128.6 ps maximum and -488.6 ps minimum.
-The SDC states its times in ps, the time unit of the ASAP7 Liberty files.
+    set_input_delay -clock clk -reference_pin [get_pins {u_dispatcher.east_window[122]$_DFFE_PP_/CLK}] -max 400 $strip_inputs
+
+``make handoff`` writes the files with ``scripts/handoff_sdc.tcl`` from the
+final database and its parasitics, and a header names the script, the
+constraints file, the database, the release and the corner. The reference
+pin is the clock pin of the register whose arrival, midway between early
+and late, lies nearest the mean arrival over the level's registers at that
+corner, which is the register that the sign-off counts from when it times
+that corner.
+The pins of run 026 are given below.
+
+=======  =====  ====================================================  ====================================================
+Level    Clock  SS                                                    FF
+=======  =====  ====================================================  ====================================================
+block    clk    ``u_dispatcher.east_window[122]$_DFFE_PP_/CLK``       ``u_collector.g_bank[0].u_bank.key[30]$_DFFE_PP_/CLK``
+block    pclk   ``u_apb_regs.tpl_word[33]$_DFFE_PP_/CLK``             ``u_apb_regs.tpl_address[6]$_DFFE_PP_/CLK``
+tile     clk    ``g_context[3].u_context.g_group[0].pred_q[40]``      ``g_context[7].u_context.strips[93]$_DFF_P_/CLK``
+                ``$_DFF_P_/CLK``
+=======  =====  ====================================================  ====================================================
+
+No one register lies near the mean at every corner. The register that comes
+nearest at SS, TT and FF together is 0.34 ps from the mean of the block's
+``clk`` at SS, and a budget also counts from the late or early arrival of
+its register, which differ between registers of the same mean by up to
+about 2.5 ps. One SDC for all corners would therefore move the port slacks by up to
+1.3 ps against the sign-off, and the hand-off SDC is written for each corner
+instead. The TT files serve power and the checks of the typical corner.
+
+The read-back of section 9.4 times the hand-off netlist and SPEF of each
+level with each hand-off SDC, in a session that refuses every ``source`` and
+holds no procedure of the sign-off's SDC library, and compares the worst
+setup and hold slack of each port group with those of the sign-off SDC on
+the same files. At SS and FF, in both modes, every group agrees to 0.000 ps
+(run 026). The SDC states its times in ps, the time unit of the ASAP7 Liberty
+files.
 
 7. Resets
 =========
@@ -484,8 +509,9 @@ File                                    Contents
 ``sft_top.v``                           final netlist with the scan chains
 ``sft_top.ss.spef``, ``.tt.spef``,      parasitics of the final layout
 ``.ff.spef``
-``sft_top.func.sdc``,                   constraints of both modes (section 6.3)
-``sft_top.shift.sdc``
+``sft_top.func.ss.sdc`` to              constraints of both modes at each corner,
+``sft_top.shift.ff.sdc``                standing alone (section 6.3)
+``RELEASE``                             the release of the views
 ======================================  ================================================
 
 9.2 Corners
@@ -545,6 +571,10 @@ Orientation              the block placed by each trial keeps its pins, straps,
                          rows and corner on the chip's grids (section 2.2)
 Netlist, SPEF and SDC    each level, mode and corner read together by the
                          timer with no warning, every loaded net annotated
+SDC port slacks          each level's hand-off SDC at SS and FF in both modes,
+                         read without the sign-off's SDC library, gives the
+                         worst setup and hold of every port group of the
+                         sign-off SDC within 0.1 ps (section 6.3)
 Pin table                section 3 regenerated from the LEF and Liberty equals
                          the committed table
 =======================  ======================================================
@@ -556,7 +586,9 @@ release 1.0, and one offset edited in the pin table. The corner trial fails
 with the monitor moved 1 um into the block in R0 and in MX, with the LEF of
 release 1.0 and with the kit's technology LEF as delivered, and the
 orientation check fails with the origin 0.024 um off the grid and in MY.
-The figures of the read-back are given in the release notes.
+The slack comparison fails on a block SDC whose maximum APB output budget
+has lost its reference pin. The figures of the read-back are given in the
+release notes.
 
 The reset inputs are listed by the Liberty comparison and not compared,
 because their bound is the maximum delay of section 6.2, which no Liberty
@@ -568,14 +600,18 @@ view's arcs pessimistic.
 10. Known limitations
 =====================
 
-The following are known and remain open after release 1.0 (run 025).
+The following are known and remain open after release 1.1 (run 026).
 
-* The LEF is a rectangle and obstructs the northeast corner reserved for the
-  monitor (section 2.3).
-* The block was signed off in R0 alone, and its LEF states no ``SYMMETRY``
-  (section 2.2).
-* The hand-off SDC needs the SDC library of the sign-off command or the
-  replacement of section 6.3.
+* A placer honours the L-shaped footprint only with an ``OVERLAP`` layer in
+  the technology LEF, which the ASAP7 kit has commented out (section 2.1).
+* MY and R180 cannot keep the pins and the straps on their grids at any
+  origin, so the LEF allows R0 and MX alone (section 2.2).
+* The corner trial used a stand-in monitor and the router's own rules, not
+  the chip's monitor or a DRC deck of the chip (section 2.3).
+* The hand-off SDC is given for each corner, because no one register lies
+  near the mean clock arrival at every corner (section 6.3).
+* The tile's LEF states no ``SYMMETRY``, although the block places the east
+  column of tiles in MY. The chip does not place the tile.
 * The sign-off DRC ran on a sample of windows, 199 of 992 for the block and
   36 of 77 for the tile. It did not judge 62,816 markers of the block in 15
   rules and 9,540 of the tile in 9 rules that stock blocks also break.
@@ -602,6 +638,6 @@ The following are known and remain open after release 1.0 (run 025).
   block (ypsilanti-SFT Top-Level Testbench, section 9).
 * The ECO stage found nothing to repair, so its repair path ran only on
   planted faults.
-* The block has not yet been placed in a chip, so nothing across its
-  boundary has been checked, including pin access, the monitor in the
-  corner and the chip's DRC and LVS.
+* The block has not yet been placed in a chip. Beyond the corner trial,
+  nothing across its boundary has been checked, including access to its
+  pins and the chip's DRC and LVS.

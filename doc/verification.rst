@@ -352,6 +352,9 @@ reserved corner trial          ``make handoff-check``      the monitor moved 1 u
                                                            corner-trial-fault``)
 block orientation              ``make handoff-check``      MX at an origin 0.024 um off the grid, MY
                                                            (``make corner-trial-fault``)
+hand-off SDC port slacks       ``make handoff-check``      the block's SDC at SS with the maximum APB output
+                                                           budget's reference pin dropped (``make
+                                                           handoff-sdc-fault``)
 =============================  ==========================  ===================================================
 
 The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
