@@ -1,13 +1,103 @@
 .. ============================================================================
-.. release.rst : release 1.0 of the block
+.. release.rst : releases of the block
 .. ============================================================================
 
-===============================
-ypsilanti-SFT Release 1.0 Notes
-===============================
+===========================
+ypsilanti-SFT Release Notes
+===========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
+sign-off figure of both levels, are those of release 1.0. It gives the chip
+a block abstract that leaves the reserved corner to the chip and allows MX,
+and hand-off SDC files that stand alone. One ``make release THREADS=8`` in a
+fresh checkout of that commit, with an empty ``build/``, rebuilt both levels
+to GDS and hand-off views, ran the sign-off of each level with its release
+bars and every check of the project, and read the views back. Both levels
+read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
+buildable from that commit.
+
+1.1 Changes in the views
+------------------------
+
+The views below were written anew, for the reasons given
+(ypsilanti-SFT Integration Notes, sections 2 and 6.3).
+
+================  ====================================  ==========================================
+View              Release 1.0                           Release 1.1
+================  ====================================  ==========================================
+block LEF         a rectangle, obstructed on M1 to M9   ``OVERLAP`` footprint of the outline less
+                  and the implant layers over the       the northeast corner; obstructions of M1
+                  whole outline; no ``SYMMETRY``        to M7 and the implant layers less the
+                                                        corner; M8 and M9 obstructed in the
+                                                        corner over the mesh alone;
+                                                        ``SYMMETRY X``
+block and tile    one file a mode, sourcing the         one file a mode and corner, sourcing
+SDC               sign-off's SDC library for the mean   nothing, each budget counted from the
+                  clock arrival                         register clock pin that the library
+                                                        chooses at that corner
+``RELEASE``       none                                  names the release
+================  ====================================  ==========================================
+
+The corner's reason is the specification's reservation of it for the chip's
+monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
+stated because the trial of section 1.3 checked it. The SDC is written per
+corner because no one register lies within 0.1 ps of the mean clock arrival
+at both SS and FF.
+
+1.2 What did not change
+-----------------------
+
+The RTL, constraints and layout scripts did not change, and the stages
+wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
+netlists and SPEF of both levels and the tile's LEF are byte for byte those
+of run 025, and the GDS files differ in their time stamps alone (run 026).
+
+1.3 New checks
+--------------
+
+Each new check is part of ``make handoff-check`` and of CI, and was seen to
+fail on the damaged inputs of ``make handoff-check-fault``. The figures are
+those of run 026.
+
+================================  ======================================  ======================================
+Check                             Result                                  Seen to fail on
+================================  ======================================  ======================================
+block LEF against the final DEF   footprint equal to the outline less     the rectangular LEF of release 1.0
+                                  the keep-out, no obstruction of M1 to   (keep-out and footprint), a dropped
+                                  M7 in it, 1,267,232 shapes covered      M3 obstruction, a moved pin
+corner trial, R0 and MX           stand-in monitor legal against the      monitor moved 1 um into the block
+                                  block, two wires across the open        (R0 and MX), the 1.0 LEF, the kit's
+                                  edges, 0 routing violations             technology LEF without ``OVERLAP``
+orientation                       R0 and MX: 311 pins on M5 tracks, 29    MX 0.024 um off the grid, MY
+                                  straps on the M9 grid, 2,710 rows on
+                                  the sites, corner where expected
+hand-off SDC port slacks          2 levels, 2 modes, SS and FF: every     the APB output budget's reference
+                                  port group within 0.000 ps of the       pin dropped (APB setup 130.6 ps
+                                  sign-off SDC                            against 255.0 ps)
+================================  ======================================  ======================================
+
+A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
+passed the trial and the orientation check in MY. This is the option for a
+derivative that would make MY and R180 usable, and it was not built.
+
+1.4 Open items added
+--------------------
+
+* A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
+  the technology LEF, which the ASAP7 kit leaves commented out.
+* MY and R180 stay unusable, whatever the width, until the straps move onto
+  M9 tracks.
+* The hand-off SDC comes in one file a corner.
+* The corner trial used a stand-in monitor and the router's own rules.
+* The tile's LEF states no ``SYMMETRY``, although the block places the east
+  column of tiles in MY.
+* The logs of the SDC generation are not held to warnings.
+
+2. Release 1.0
+==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
 macro at 1.125 GHz, with its fit tile ``sft_tile`` hardened once and placed
@@ -19,7 +109,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-2. Deliverables
+3. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -36,16 +126,19 @@ synthesis                   ``tools/synth.tcl`` and ``tools/tools.mk``
 layout scripts              ``flow/tile/``, ``flow/top/``, ``flow/common/``
 sign-off configurations     ``signoff/``
 own checks                  ``scripts/``, ``ci.mk``, ``ci_checks.mk``,
-                            ``handoff.mk``
+                            ``handoff.mk``, ``sdc.mk``
+test inputs of the trial    ``tests/cases/monitor_standin.lef``,
+                            ``tests/cases/corner_trial.v``
 specification and notes     ``doc/``: plan, interface, algorithm, model, design
                             review, testbench, integration notes, these notes
 run records                 ``runs/``
 hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
-                            Liberty at SS, TT and FF, netlist, SPEF and SDC of
-                            both levels, with ``manifest.sha256``
+                            Liberty and SPEF at SS, TT and FF, netlist, and SDC
+                            of each mode and corner of both levels, with
+                            ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-3. Targets
+4. Targets
 ==========
 
 The targets of the specification are given below against the figures of
@@ -84,7 +177,7 @@ Static IR drop                   1% tile, 2% top, 3% block    tile 0.70%, top 1.
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-4. Estimates
+5. Estimates
 ============
 
 The following figures are estimates, for the reasons given.
@@ -105,10 +198,11 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-5. Not checked
+6. Not checked
 ==============
 
-The following were not checked in this release.
+The following were not checked in release 1.0, and stay unchecked in 1.1
+except where an item says otherwise.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -125,10 +219,10 @@ The following were not checked in this release.
   of RC rules.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
-* The block was signed off in R0 alone. Its LEF states no symmetry, and MX,
-  which keeps its pins and supply straps on their grids, was not checked.
-* Nothing across the block's boundary in a chip (pin access, the monitor in
-  the reserved corner, the chip's DRC and LVS) has been checked.
+* The block was signed off in R0 alone. Release 1.1 checked MX by a trial
+  placement in a chip (section 1.3), not by a sign-off in MX.
+* Nothing across the block's boundary in a chip (pin access, the chip's DRC
+  and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
   the scan outputs out. At the tile, 393 of 16,453 compare points (the lane
   products) rest on 20,000 random cycles in the sign-off. The project's own
@@ -141,11 +235,11 @@ The following were not checked in this release.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-6. Known weaknesses
+7. Known weaknesses
 ===================
 
-The following stay open after this release. None of them is a failing
-check.
+The following stay open after release 1.0 and 1.1. None of them is a
+failing check. Those that release 1.1 added are listed in section 1.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -158,17 +252,10 @@ check.
 * The wrap of the counters and of the plane sequence number is tested by a
   testbench of its own that presets them, not by the sign-off testbench.
 * A run pulse shorter than the synchronizer is not tested.
-* The LEF obstructs the whole outline, the corner reserved for the chip's
-  process and temperature monitor included, so placing the monitor there
-  needs a placement rule of the chip (ypsilanti-SFT Integration Notes,
-  section 2.3).
-* The hand-off SDC sources the sign-off command's SDC library for the mean
-  clock arrival. A chip team without it must replace those lines
-  (ypsilanti-SFT Integration Notes, section 6.3).
 * The ECO stage found nothing to repair in the release layouts, so its
   repair path has run only on planted faults (run 023).
 
-7. Hand-off read-back
+8. Hand-off read-back
 =====================
 
 ``make handoff-check`` read the views of the release back as an integrator
