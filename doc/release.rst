@@ -146,7 +146,7 @@ the release run. Sign-off figures come from each level's report, the others
 from the project's own checks in the same run.
 
 ===============================  ===========================  =====================================  ====================
-Target                           Limit                        Release run 025                        Measured by
+Target                           Limit                        Release runs 025 and 026               Measured by
 ===============================  ===========================  =====================================  ====================
 Fit clock, setup at SS           888.9 ps                     tile +33.5 ps, block +58.2 ps slack    sign-off
 Hold at FF                       0 ps                         tile +4.5 ps, block +6.6 ps slack      sign-off

@@ -22,3 +22,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 023_eco_stage,f03ac8e,eco,51.5,0.0,11.4,,0,4190.3
 024_clean_signoff,09f3a8a,signoff,58.2,0.0,6.6,0,0,4190.3
 025_release,9213fd8,signoff,58.2,0.0,6.6,0,0,4190.3
+026_release,b8cedf5,signoff,58.2,0.0,6.6,0,0,4190.3
