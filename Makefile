@@ -332,6 +332,9 @@ include ci.mk
 include ci_checks.mk
 include release.mk
 include handoff.mk
+include eco.mk
+include eco_tb.mk
+include power.mk
 
 # ==============================================================================
 # Help

@@ -6,7 +6,7 @@ HANDOFF       := $(BUILD)/handoff
 HANDOFF_CHECK := $(CHECKS)/handoff
 HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
-RELEASE       := 1.1
+RELEASE       ?= 1.1
 
 include sdc.mk
 

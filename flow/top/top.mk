@@ -35,6 +35,10 @@ export TOP_TILE_LIBS
 export TOP_TILE_VIEW_LIBS
 export TOP_TILE_CHAINS
 
+# A block that an engineering change makes from another block's final
+# database (TOP_LAYOUT=eco, eco.mk) has neither synthesis nor stages here
+ifneq ($(TOP_LAYOUT),eco)
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -80,6 +84,7 @@ $(eval $(call top_stage,route,$(TOP)/cts.odb $(TOP_SDC) $(TOP_TILE_FILES)))
 $(eval $(call top_stage,eco,$(TOP)/route.odb $(TOP_SDC) constraints/sft_top.shift.sdc $(TOP_TILE_FILES)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb $(TOP_SDC) $(filter %.lib,$(TOP_TILE_VIEW_LIBS)) \
                               $(TOP_TILE_CHAINS) flow/top/chains.tcl flow/top/tree.tcl))
+endif
 
 $(TOP)/placed.png: $(TOP)/detail_place.odb flow/top/picture.tcl
 	$(call run_logged,$(TOP)/logs/picture.log, \
@@ -183,7 +188,7 @@ top-final:        $(TOP)/final.odb
 	@sed -n '1,4p' $(TOP)/final.timing.rpt | sed 's/^/    /'
 	@sed 's/^/    /' $(TOP)/final.tree.rpt
 
-TOP_SIGNOFF := signoff/sft_top.toml
+TOP_SIGNOFF ?= signoff/sft_top.toml
 
 top-early: $(TOP)/detail_place.odb
 	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP)/detail_place.def --out $(BUILD)/signoff-early/sft_top
@@ -191,7 +196,7 @@ top-early: $(TOP)/detail_place.odb
 # A whole run takes long and needs the tile's own run to have passed, so it
 # is best started in the background
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TOP_SIGNOFF) --out $(BUILD)/signoff/sft_top
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TOP_SIGNOFF) --out $(BUILD)/signoff/$(basename $(notdir $(TOP_SIGNOFF)))
 
 top-clean:
 	rm -rf $(TOP)
