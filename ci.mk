@@ -6,10 +6,10 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_GROUPS  ?= lock,design,bench,coverage,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff \
+.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco \
         tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
 
-ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff
+ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
@@ -72,6 +72,12 @@ ci-early: tile-early top-early
 # Both levels to their final layouts and hand-off views, read back as the
 # chip reads them, with the corner trial and the planted faults
 ci-handoff: handoff handoff-check handoff-check-fault
+
+# The release 1.2 change: its patches on a clean copy, the lock, RTL and
+# bench of the changed design, its own bench checks, and the gate stage on
+# the final block with the duty count of the gated netlist
+ci-eco: eco-rtl-check eco-bench eco-xcheck eco-tb-sram-clock eco-tb-fault top-eco-sram eco-floorplan-check \
+        sram-duty sram-duty-eco sram-duty-fault
 
 # ------------------------------------------------------------------------------
 # Own simulations

@@ -156,7 +156,7 @@ eco-xcheck: $(ECO)/rtl/.patched
 
 # Lock, RTL and bench of the changed design, without its layout
 eco-bench: $(ECO)/rtl/.patched
-	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-only/sft_top_eco
+	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci/sft_top_eco
 
 # ------------------------------------------------------------------------------
 # SRAM clock arrivals before and after
@@ -176,3 +176,20 @@ eco-sram-arrivals: $(ECO)/final.odb $(ECO_START)
 	done
 	$(PYTHON) scripts/compare_arrivals.py --before $(ECO_ARRIVALS)/sft_top --after $(ECO_ARRIVALS)/sft_top_eco \
 	  --out $(ECO_ARRIVALS)/arrivals.rpt
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+.PHONY: sram-duty-eco eco-power
+
+# The gated netlist must clock each SRAM in exactly its enabled cycles
+sram-duty-eco: $(ECO)/final.odb
+	$(MAKE) --no-print-directory sram-duty SRAM_DUTY_NETLIST=$(ECO)/final.v SRAM_DUTY_DESIGN=designs/sft_top_eco.json \
+	  SRAM_DUTY_CLOCKING=gated SRAM_DUTY_OUT=$(BUILD)/checks_eco/sram_duty
+
+# Sign-off power of both blocks, split into the SRAMs, the tiles and the
+# spine, with the static drop of each
+eco-power:
+	$(PYTHON) scripts/power_split.py --block sft_top=$(BUILD)/signoff/sft_top --block sft_top_eco=$(BUILD)/signoff/sft_top_eco \
+	  --tile $(BUILD)/signoff/sft_tile --out $(BUILD)/checks_eco/power.rpt
