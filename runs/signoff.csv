@@ -28,3 +28,18 @@ sft_top,setup_slack_ns,0.058171
 sft_top,synth_cells,18526
 sft_top,timed_endpoints,21204
 sft_top,wire_length_um,366427
+sft_top_eco,bench_cycles,36415
+sft_top_eco,bench_fits_per_kcycle,500
+sft_top_eco,cell_area_um2,4192.9
+sft_top_eco,core_area_um2,96821.5
+sft_top_eco,die_area_um2,96992.2
+sft_top_eco,excepted_endpoints,3356
+sft_top_eco,exceptions,15
+sft_top_eco,hold_slack_ns,0.006957
+sft_top_eco,max_delays_ns,10.8889
+sft_top_eco,period_ns,0.8889
+sft_top_eco,power_mw,59.368
+sft_top_eco,setup_slack_ns,0.051931
+sft_top_eco,synth_cells,18700
+sft_top_eco,timed_endpoints,21224
+sft_top_eco,wire_length_um,366528
