@@ -193,3 +193,39 @@ sram-duty-eco: $(ECO)/final.odb
 eco-power:
 	$(PYTHON) scripts/power_split.py --block sft_top=$(BUILD)/signoff/sft_top --block sft_top_eco=$(BUILD)/signoff/sft_top_eco \
 	  --tile $(BUILD)/signoff/sft_tile --out $(BUILD)/checks_eco/power.rpt
+
+# ------------------------------------------------------------------------------
+# Paths through the gates
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold into each SRAM's pins, out of its clock pin and into
+# its gate's enable, in both layouts, with one corner loaded at a time
+ECO_PATHS := $(BUILD)/checks_eco/sram_paths
+
+.PHONY: eco-sram-paths
+
+eco-sram-paths: $(ECO)/final.odb $(ECO_START)
+	@rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
+	@for block in sft_top sft_top_eco; do \
+	  for corner in ss ff; do \
+	    PATHS_DIR=$(BUILD)/$$block PATHS_CORNER=$$corner PATHS_OUT=$(ECO_PATHS)/$$block.$$corner.tsv \
+	      $(LAYOUT) scripts/sram_paths.tcl > $(ECO_PATHS)/$$block.$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_PATHS)/$$block.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/compare_paths.py --before $(ECO_PATHS)/sft_top --after $(ECO_PATHS)/sft_top_eco \
+	  --out $(ECO_PATHS)/paths.rpt
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+# The routed window around the gate of the first template copy
+$(ECO)/gate.png: $(ECO)/final.odb scripts/gate_picture.tcl
+	$(call run_logged,$(ECO)/logs/gate_picture.log, \
+	  PICTURE_DEF=$(ECO)/final.def PICTURE_GATE=u_template_store.u_tpl0.u_clock_gate.u_icg PICTURE_HALF=6 \
+	  PICTURE_PNG=$@ $(VIEWER) scripts/gate_picture.tcl)
+
+eco-picture: $(ECO)/gate.png

@@ -37,7 +37,7 @@ signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan
          sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
          floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
          tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
-         eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals eco-power \
+         eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals eco-sram-paths eco-power \
          eco-handoff
 	@echo "signoff: every level and check ran"
 
