@@ -20,11 +20,14 @@ ports, registers and handshakes are given in the ypsilanti-SFT Interface
 Specification.
 
 The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-of the block and of the tile (section 9). These notes describe release 1.1,
-whose layout is that of release 1.0 and whose LEF and SDC of the block were
-written anew for the chip (ypsilanti-SFT Release Notes). Both levels were
-signed off at the release bars in run 025 and again in the release run of
-1.1, and each figure below names the run that made it.
+of the block and of the tile (section 9). These notes describe release 1.2,
+the block of release 1.1 with a clock gate in front of each of its ten
+SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
+Release Notes, section 1). Its outline, pins, supply straps and the place of
+every cell of release 1.1 are unchanged, and so are the tile and its views.
+The power, the drop, the clock arrivals and the SDC reference pins of the
+block changed and are given for release 1.2 (run 027). Figures that the
+change did not move name the run of release 1.0 or 1.1 that made them.
 
 2. Outline and placement
 ========================
@@ -199,45 +202,51 @@ unconnected raises the drop above those figures.
 The specification allows a static drop of 3% per rail, shared as 1% inside
 the tile and 2% in the rest of the block. The tile's share is computed with
 the tile fed only where the M6 straps of the block cross its M5 straps, and
-the top's share with ideal supplies on the M9 straps. The drops of run 025
+the top's share with ideal supplies on the M9 straps. The drops of run 027
 are given below as percentages of the 0.70 V of the typical corner, at which
 they were computed.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
 =====  ================  ================  ================  =======================
-VDD    0.70%, 4.93 mV    1.05%, 7.36 mV    1.76%, 12.3 mV    1.24%, 8.7 mV
-VSS    0.67%, 4.71 mV    1.00%, 6.97 mV    1.67%, 11.7 mV    1.33%, 9.3 mV
+VDD    0.70%, 4.93 mV    1.04%, 7.30 mV    1.75%, 12.2 mV    1.25%, 8.8 mV
+VSS    0.67%, 4.71 mV    0.96%, 6.73 mV    1.63%, 11.4 mV    1.37%, 9.6 mV
 =====  ================  ================  ================  =======================
 
 The sum adds the worst point of the tile to the worst point of the top, which
 lie in different places, so it is an upper bound. If the 3% is counted from
 the chip's supply to each cell of the block, the grid of the chip may drop the
-remainder up to the M9 straps.
+remainder up to the M9 straps. The top's worst points lie in tiles, so its
+drop moved by less than 0.1 point when the SRAM gates of release 1.2 took
+26 mW off the block.
 
 4.3 Power
 ---------
 
 The power and the drop rest on the workload run of the testbench
 (``workload``) in ``func`` at TT, 0.70 V and 25 C, with the activity of that
-run. The parts are listed below (run 025).
+run. The parts are listed below for release 1.2 (run 027) and release 1.1
+(run 026).
 
-=================  ==========================
-Part               Power
-=================  ==========================
-eight tiles        47.8 mW, 5.98 mW each
-ten SRAMs          31.6 mW, 3.16 mW each
-spine cells        6.4 mW
-block              85.8 mW
-=================  ==========================
+=================  ==========================  ==========================
+Part               Release 1.2                 Release 1.1
+=================  ==========================  ==========================
+eight tiles        47.85 mW, 5.98 mW each      47.85 mW
+ten SRAMs          5.35 mW                     31.64 mW, 3.16 mW each
+spine cells        6.17 mW                     6.36 mW
+block              59.37 mW                    85.84 mW
+=================  ==========================  ==========================
 
-The SRAM power comes from the Liberty views of the SRAMs, which charge
-1.345 pJ on each clock edge whether the chip enable is high or not, plus
-0.13 mW of leakage. That is about 3.16 mW per macro at 1.125 GHz, more than
-the 2.0 mW per 256x64 and 3.0 mW per 256x128 macro that the specification
-assumes (ypsilanti-SFT Design Plan, section 8), so the drop is computed at
-no less than the power of the specification. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The Liberty views of the SRAMs charge 1.345 pJ on each clock edge whether
+the chip enable is high or not, plus 0.13 mW of leakage, which is 3.16 mW
+per macro clocked in every cycle at 1.125 GHz. In release 1.2 each SRAM is
+clocked only in the cycles whose chip enable is high, 12.5% to 13.6% of the
+workload's cycles, and in every cycle of scan shift. The workload includes
+the template load, in which most copies are idle, so in sustained fitting,
+where each copy is enabled in about three cycles of four, the block draws
+about 77.7 mW (estimated from the same count). The SRAM figures rest on
+the typical-only views, and the activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 5. Clocks
 =========
@@ -261,33 +270,57 @@ In ``shift``, both run at 100 MHz (10 ns) on the same trees.
 -------------------
 
 The arrivals below come from flat timing with the tiles' netlists in place,
-late at SS and early at FF, each with the 5% derates of the SDC (run 025).
-Both modes give the same arrivals.
+late at SS and early at FF, each with the 5% derates of the SDC (run 027).
+Both modes give the same arrivals. The spine's pins include the ten SRAM
+clock pins.
 
 =================  =======  ============  ===============  ============  ===============
 Registers          Pins     SS mean (ps)  SS range (ps)    FF mean (ps)  FF range (ps)
 =================  =======  ============  ===============  ============  ===============
-``clk``, tiles     43,728   508.5         497.1 to 523.7   243.8         236.1 to 251.0
-``clk``, spine     3,596    517.0         503.6 to 531.3   238.7         232.9 to 246.2
+``clk``, tiles     43,728   508.5         497.0 to 523.7   243.8         236.1 to 251.0
+``clk``, spine     3,596    518.3         505.0 to 557.7   239.2         233.7 to 254.7
 ``pclk``           127      145.1         139.2 to 146.1   67.7          66.0 to 68.4
 =================  =======  ============  ===============  ============  ===============
 
-The latest ``clk`` arrival is 531.3 ps at SS, inside the limit of 595 ps in
-the design plan, and the spread over all ``clk`` registers is 34.2 ps at SS
-and 18.1 ps at FF.
+The latest ``clk`` arrival is 557.7 ps at SS, at an SRAM clock pin, inside
+the limit of 595 ps in the design plan, and the spread over all ``clk``
+sinks is 60.6 ps at SS and 21.0 ps at FF. In release 1.1 the latest arrival
+was 531.3 ps, and the spread 34.2 ps at SS and 18.1 ps at FF (run 025).
+
+Each SRAM's clock now passes its gate ahead of its own clock buffer, which
+puts it later than in release 1.1, as given below (``make
+eco-sram-arrivals``, run 027, late at SS and early at FF).
+
+====================================  =========  =========  =========  =========
+SRAM                                  SS, 1.1    SS, 1.2    FF, 1.1    FF, 1.2
+====================================  =========  =========  =========  =========
+``u_template_store.u_tpl0.u_ram``     514.6 ps   542.4 ps   241.4 ps   252.0 ps
+``u_template_store.u_tpl1.u_ram``     529.8 ps   557.7 ps   244.0 ps   254.1 ps
+``u_template_store.u_tpl2.u_ram``     529.2 ps   553.9 ps   246.2 ps   254.4 ps
+``u_template_store.u_tpl3.u_ram``     527.1 ps   551.4 ps   244.5 ps   252.5 ps
+``u_template_store.u_tpl4.u_ram``     515.9 ps   541.2 ps   241.9 ps   251.1 ps
+``u_template_store.u_tpl5.u_ram``     531.3 ps   556.9 ps   245.4 ps   254.7 ps
+``u_template_store.u_tpl6.u_ram``     519.6 ps   545.4 ps   241.7 ps   250.3 ps
+``u_template_store.u_tpl7.u_ram``     522.1 ps   547.8 ps   243.8 ps   252.1 ps
+``u_peak_finder.u_strip_buf0.u_ram``  523.9 ps   549.4 ps   241.8 ps   250.8 ps
+``u_peak_finder.u_strip_buf1.u_ram``  515.9 ps   539.9 ps   238.5 ps   247.1 ps
+====================================  =========  =========  =========  =========
+
+The SRAMs are inside the block, so the chip sees this only through the
+block's own timing, which the views carry.
 
 The port budgets and the clock balancing of the chip refer to the mean clock
 arrival at the registers of the block, midway between the early and late
-arrivals. The sign-off gives that mean as below (run 025), with the largest
+arrivals. The sign-off gives that mean as below (run 027), with the largest
 distance of a port register from it, so the mean also stands for the arrival
 at the port registers.
 
 =======================================  ========  ========  ========
 Figure                                   SS        TT        FF
 =======================================  ========  ========  ========
-``clk`` mean arrival                     488.6 ps  344.1 ps  261.1 ps
-``clk`` port registers, distance         8.9 ps    5.4 ps    3.8 ps
-``pclk`` mean arrival                    134.7 ps  95.7 ps   73.2 ps
+``clk`` mean arrival                     489.5 ps  344.8 ps  261.7 ps
+``clk`` port registers, distance         11.6 ps   6.3 ps    4.4 ps
+``pclk`` mean arrival                    134.6 ps  95.6 ps   73.1 ps
 ``pclk`` port registers, distance        2.8 ps    1.7 ps    1.2 ps
 =======================================  ========  ========  ========
 
@@ -387,12 +420,13 @@ pin is the clock pin of the register whose arrival, midway between early
 and late, lies nearest the mean arrival over the level's registers at that
 corner, which is the register that the sign-off counts from when it times
 that corner.
-The pins of run 026 are given below.
+The pins of run 027 are given below. The block's ``clk`` pins differ from
+those of release 1.1, whose mean arrival was 1 ps earlier.
 
 =======  =====  ====================================================  ====================================================
 Level    Clock  SS                                                    FF
 =======  =====  ====================================================  ====================================================
-block    clk    ``u_dispatcher.east_window[122]$_DFFE_PP_/CLK``       ``u_collector.g_bank[0].u_bank.key[30]$_DFFE_PP_/CLK``
+block    clk    ``u_dispatcher.credit[15]$_DFF_P_/CLK``               ``u_peak_finder.u_scan.item_window[25]$_DFF_P_/CLK``
 block    pclk   ``u_apb_regs.tpl_word[33]$_DFFE_PP_/CLK``             ``u_apb_regs.tpl_address[6]$_DFFE_PP_/CLK``
 tile     clk    ``g_context[3].u_context.g_group[0].pred_q[40]``      ``g_context[7].u_context.strips[93]$_DFF_P_/CLK``
                 ``$_DFF_P_/CLK``
@@ -411,7 +445,7 @@ level with each hand-off SDC, in a session that refuses every ``source`` and
 holds no procedure of the sign-off's SDC library, and compares the worst
 setup and hold slack of each port group with those of the sign-off SDC on
 the same files. At SS and FF, in both modes, every group agrees to 0.000 ps
-(run 026). The SDC states its times in ps, the time unit of the ASAP7 Liberty
+(runs 026 and 027). The SDC states its times in ps, the time unit of the ASAP7 Liberty
 files.
 
 7. Resets
@@ -600,7 +634,7 @@ view's arcs pessimistic.
 10. Known limitations
 =====================
 
-The following are known and remain open after release 1.1 (run 026).
+The following are known and remain open after release 1.2 (run 027).
 
 * A placer honours the L-shaped footprint only with an ``OVERLAP`` layer in
   the technology LEF, which the ASAP7 kit has commented out (section 2.1).
@@ -637,7 +671,10 @@ The following are known and remain open after release 1.1 (run 026).
 * Two mutants of the tile survive and cannot be seen at the ports of the
   block (ypsilanti-SFT Top-Level Testbench, section 9).
 * The ECO stage found nothing to repair, so its repair path ran only on
-  planted faults.
+  planted faults. Release 1.2 put a functional change, the SRAM clock
+  gates, through the stages after routing.
+* The SRAM clock checker of release 1.2 runs in a testbench of its own, not
+  in the sign-off's bench, gate-level or mutant runs.
 * The block has not yet been placed in a chip. Beyond the corner trial,
   nothing across its boundary has been checked, including access to its
   pins and the chip's DRC and LVS.

@@ -6,7 +6,252 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is commit 6fa7583 of this repository. It is the block of
+release 1.1 with a clock gate in front of each of its ten SRAMs, added as an
+engineering change on the routed block, and it draws 59.4 mW in the
+workload at TT where release 1.1 drew 85.8 mW. The tile is that of release
+1.1. One ``make release THREADS=8`` in a fresh checkout of that commit, with
+an empty ``build/``, rebuilt the tile, the block of release 1.1 and then the
+change, ran the sign-off of ``sft_tile``, ``sft_top`` and ``sft_top_eco``
+with the release bars and every check of the project on both block
+layouts, and built and read back the hand-off views of the changed block.
+All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
+release 1.0 (commit 9213fd8) stay buildable from their commits.
+
+1.1 The change
+--------------
+
+The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
+high or not, so holding a template copy's chip enable low outside its reads
+(ypsilanti-SFT Interface Specification, section 6.5) saved no power. Each
+SRAM wrapper now clocks its macro through the project's clock gate, enabled
+by the macro's chip enable and held open by the shift enable in scan shift.
+The macro keeps its chip enable pin.
+
+The frozen RTL and testbench stay as released. The change is a patch
+(``eco/sram_clock_gates.patch``) that make applies to a copy of ``rtl/``
+(``make eco-rtl``), and the changed design is synthesized again from that
+copy for the equivalence proof. A second patch (``eco/tb_sram_clock.patch``)
+adds a checker on the macros' clock pins to a copy of ``tb/``.
+
+The layout change is a stage of its own (``flow/top/eco_sram_gates.tcl``,
+``make top-eco-sram``) on the final database of release 1.1. Its steps are
+given below.
+
+==============  ==========================================================
+Step            Action
+==============  ==========================================================
+fill            removed, and placed again by the final stage
+gates           ten ``ICGx1_ASAP7_75t_R`` beside the SRAMs' own clock
+                buffers, legalized with every other cell locked, 2.2 to
+                3.0 um from each macro's clock pin
+clock           each gate takes the tree net that fed the SRAM's clock
+                buffer and drives that buffer, which still drives the pin
+enables         ``ENA`` on the net of the macro's chip enable, ``SE`` on
+                the nearest net that carries ``scan_en`` through buffers
+                alone, 0.4 to 20.7 um away
+routing         the 35 nets whose pins changed, 0 routing violations
+repair          the block's own ECO stage timed both modes at SS and FF
+                and found nothing to repair
+final           the block's own final stage: fill, extraction, reports
+==============  ==========================================================
+
+The flow scripts and constraints of release 1.1 did not change, and make
+rebuilds release 1.1's routed block as before. The block's repair and final
+stages run unchanged in the change's own folder (``build/sft_top_eco``).
+
+1.2 Clock arrival at the SRAMs
+------------------------------
+
+The tap point of each gate was chosen to keep the SRAM clock arrivals near
+those of release 1.1 without touching the tree above the SRAMs' own
+buffers. Trials on placement estimates, before the first run, gave the mean
+changes below.
+
+=======================================================  ===========  ============
+Gate                                                     SS late      FF early
+=======================================================  ===========  ============
+behind the SRAM buffer, ``ICGx2``, driving the pin       +89.7 ps     +34.1 ps
+behind the SRAM buffer, ``ICGx4``, driving the pin       +54.4 ps     +21.9 ps
+in front of the SRAM buffer, on the buffer's tree net    +22.3 ps     +8.7 ps
+in front of the SRAM buffer, one tree level higher       -24.7 ps     -12.3 ps
+=======================================================  ===========  ============
+
+Behind the buffer the gate must drive the 25 fF pin itself. One level higher
+takes a tree buffer out of the path and adds a branch to a net shared by
+many registers. The gate was placed in front of the buffer, on the same
+tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
+change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
+FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
+
+1.3 Paths through the gates
+---------------------------
+
+Every path that the gates touch was read in both layouts
+(``scripts/sram_paths.tcl``, one corner loaded at a time). The figures
+below were read on the build of run 027 after it ended, with the script of
+the next commit, and ``make eco-sram-paths`` now repeats them in ``make
+signoff``. The
+worst slack over the ten SRAMs is given below in ps, setup at SS and hold at
+FF.
+
+=================================  =========  =========  ===========  ===========
+Paths                              SS before  SS after   FF before    FF after
+=================================  =========  =========  ===========  ===========
+into the chip enables              116.6      132.2      18.9         10.9
+into the write enables             183.2      198.5      41.2         31.9
+into the addresses                 93.4       93.4       31.1         20.7
+into the write data                129.6      129.6      31.7         20.3
+out of the SRAMs                   107.8      84.7       173.3        182.0
+into the gates' enables            no gate    52.2       no gate      121.1
+=================================  =========  =========  ===========  ===========
+
+The later SRAM clock gives the paths into the macros more setup margin and
+less hold margin, and the read paths less setup margin. The template reads
+into the tiles and the strip buffer reads in the peak finder are among the
+paths out of the SRAMs, whose worst is the read of a template word into the
+APB answer register. The worst setup of the addresses and write data comes
+from the APB domain, whose paths are bounded by ``set_max_delay`` without
+clock latency and carry no hold check, so it does not move. Their hold
+figures are those of the ``clk`` paths, the tiles' template addresses and
+the strip buffers' write data. Each gate's enable has the clock-gating check
+of the ICG's Liberty view against the gate's own clock, which arrives ahead
+of the SRAM's by the delays of the gate and the SRAM buffer. The enable of template copy 0's gate,
+from ``u_fit_ctrl.tpl_select``, is now the block's worst setup path at SS
+(51.9 ps in the sign-off, against 58.2 ps on another path in release 1.1).
+No path needed repair, and no target or budget was relaxed.
+
+1.4 Sign-off of the change
+--------------------------
+
+``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
+and adds two items. Its ``[frozen]`` table starts from the final DEF of
+release 1.1 and keeps the ports, the pins' shapes and order, the outline
+and the placement of every start cell, and the wires and vias of M8 and
+M9. The netlist, logic and clock tree are left out, because the change adds
+ten cells to the tree, and the routing layers M1 to M7 because the changed
+nets are routed again. The design's RTL is the patched copy, and
+``files.synth`` is its synthesized netlist, so the equivalence check proves
+the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
+61.7 mW (section 1.5). The figures of the frozen check in run 027 are given
+below.
+
+============================  ======
+Figure                        Value
+============================  ======
+cells added                   10
+cells removed                 0
+cells resized                 0
+cells moved                   0
+nets rerouted                 44
+============================  ======
+
+The sign-off counts 44 rerouted nets against the stage's 35, because it
+also counts nets whose wires the router moved beside the changed ones.
+
+1.5 Power
+---------
+
+Each SRAM's chip-enable duty in the workload was counted on release 1.1's
+final netlist before the first run (``make sram-duty``). It lies between
+12.5% and 13.6% of the run's clock edges. At 1.345 pJ on each of the two
+edges of a cycle, at 1.125 GHz, gating saves 26.26 mW over the ten SRAMs,
+and the gates add 0.04 mW, which estimates the block at 59.62 mW. The goal
+of 61.7 mW adds a margin of 2.0 mW for the block's own cells, which the
+change places and routes again, and stays below the 2.61 mW that the least
+used SRAM saves, so that one gate left open fails it. The sign-off measured
+the power below (``make eco-power``, run 027).
+
+===========  ============  ============
+Part         Release 1.1   Release 1.2
+===========  ============  ============
+ten SRAMs    31.64 mW      5.35 mW
+eight tiles  47.85 mW      47.85 mW
+spine cells  6.36 mW       6.17 mW
+block        85.84 mW      59.37 mW
+static drop  1.05%         1.04%
+===========  ============  ============
+
+The SRAM figures, and with them the block's power and drop, rest on the
+SRAMs' typical-only views and are estimates. The drop hardly moves, because
+its worst point lies in a tile in both layouts. The workload run includes
+the template load, in which the copies are written in turn. Over the run's
+measured part of sustained fitting alone, the same count estimates 77.7 mW.
+
+1.6 New checks
+--------------
+
+Each check below is part of ``make signoff``, and those marked CI also of
+``make ci``. Each was seen to fail on the input given, except the
+four-state check, for which no fault was planted. The path table joined
+``make signoff`` after commit 6fa7583 (section 1.3).
+
+===============================  ======================================  ======================================
+Check                            Result in run 027                       Seen to fail on
+===============================  ======================================  ======================================
+patches on a clean copy (CI)     both apply without fuzz or offset       a patch with a changed context line
+SRAM clock checker (CI)          12 runs of the bench on the patched     the frozen RTL: every SRAM clocked
+                                 RTL, no stray or missing edge           with its chip enable low
+duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release 1.1's netlist: every SRAM
+                                 none with the chip enable low           clocked over 31,000 times with its
+                                                                         enable low
+four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
+SRAM clock arrivals              table of section 1.2                    a table without ten SRAMs
+SRAM paths                       table of section 1.3, no negative       a negative slack
+                                 slack
+===============================  ======================================  ======================================
+
+The checks of the block layout ran on the changed block as on release
+1.1's: scan shift through all 13 chains (24,481 bits) and its broken chain,
+flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
+floorplan check of the routed block, the hand-off read-back and its faults.
+
+1.7 Hand-off files against release 1.1
+--------------------------------------
+
+Each of the 31 hand-off files of run 027 was compared with that of run 026,
+with the results below.
+
+==============================  ======================================================
+Files                           Against release 1.1
+==============================  ======================================================
+tile Liberty, SPEF, netlist     equal
+and LEF
+tile GDS                        equal but for the record dates
+tile SDC, six files             the release named in the header, nothing else
+block LEF                       the release and the source named in the header; pins,
+                                footprint and obstructions equal
+block GDS                       the ten gates, their wires and the fill around them
+block netlist                   the ten gates and their connections
+block SPEF, three files         ten more nets, and the name map numbered on from the
+                                first of them
+block Liberty, three files      the timing of the changed block
+block SDC, six files            the header, and the reference pins of ``clk``, which
+                                follow the mean arrival (ypsilanti-SFT Integration
+                                Notes, section 6.3)
+``RELEASE``                     release 1.2
+==============================  ======================================================
+
+1.8 Open items added
+--------------------
+
+* The SRAM clock checker runs in a testbench top of its own, because the
+  sign-off testbench may not reach inside the block, so the sign-off's own
+  bench, gate-level and mutant runs do not include it.
+* The bench raises the shift enable only in the random phase of
+  ``reset_both``, so the gates' shift side is seen at RTL in about 250
+  cycles a macro, and at the layout by the scan shift simulation, which
+  does not look at the SRAMs.
+* The SRAM clocks arrive 24 to 28 ps later at SS and 8 to 11 ps later at FF
+  than in release 1.1. The latest ``clk`` sink is now an SRAM clock pin at
+  557.7 ps, inside the limit of 595 ps.
+* The power goal rests on the whole workload run, whose template load keeps
+  most SRAMs disabled. In sustained fitting the block draws more.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -19,7 +264,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-1.1 Changes in the views
+2.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -43,11 +288,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 1.3 checked it. The SDC is written per
+stated because the trial of section 2.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-1.2 What did not change
+2.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -55,7 +300,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-1.3 New checks
+2.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -83,7 +328,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-1.4 Open items added
+2.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -96,7 +341,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -109,7 +354,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-3. Deliverables
+4. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -126,7 +371,12 @@ synthesis                   ``tools/synth.tcl`` and ``tools/tools.mk``
 layout scripts              ``flow/tile/``, ``flow/top/``, ``flow/common/``
 sign-off configurations     ``signoff/``
 own checks                  ``scripts/``, ``ci.mk``, ``ci_checks.mk``,
-                            ``handoff.mk``, ``sdc.mk``
+                            ``handoff.mk``, ``sdc.mk``, ``power.mk``
+engineering change of 1.2   ``eco/`` (patches of the RTL and testbench),
+                            ``eco.mk``, ``eco_tb.mk``,
+                            ``flow/top/eco_sram_gates.tcl``,
+                            ``signoff/sft_top_eco.toml``,
+                            ``designs/sft_top_eco.json``
 test inputs of the trial    ``tests/cases/monitor_standin.lef``,
                             ``tests/cases/corner_trial.v``
 specification and notes     ``doc/``: plan, interface, algorithm, model, design
@@ -138,21 +388,22 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-4. Targets
+5. Targets
 ==========
 
 The targets of the specification are given below against the figures of
-the release run. Sign-off figures come from each level's report, the others
-from the project's own checks in the same run.
+the release run of 1.2, for the tile and the changed block. Sign-off figures
+come from each level's report, the others from the project's own checks in
+the same run. Release 1.1's figures are those of run 026.
 
 ===============================  ===========================  =====================================  ====================
-Target                           Limit                        Release runs 025 and 026               Measured by
+Target                           Limit                        Release run 027                        Measured by
 ===============================  ===========================  =====================================  ====================
-Fit clock, setup at SS           888.9 ps                     tile +33.5 ps, block +58.2 ps slack    sign-off
-Hold at FF                       0 ps                         tile +4.5 ps, block +6.6 ps slack      sign-off
+Fit clock, setup at SS           888.9 ps                     tile +33.5 ps, block +51.9 ps slack    sign-off
+Hold at FF                       0 ps                         tile +4.5 ps, block +7.0 ps slack      sign-off
 Uncertainty, OCV                 27 ps setup, 8 ps hold, 5%   in every SDC and timing run            constraints
 Port budgets                     strip 400 ps, results        in the slack above, worst output       sign-off
-                                 360 ps, APB 4.5 ns           +126.3 ps (strip_ready)
+                                 360 ps, APB 4.5 ns           +122.4 ps (strip_ready)
 Flat timing across the levels    setup and hold met           setup +29.7 ps, hold +10.3 ps          flat timing
 Scan shift at 100 MHz            setup and hold met           setup +2.77 ns tile, +5.29 ns block    sign-off
 Throughput                       500 fits per 1,000 clk       500                                    sign-off testbench
@@ -170,14 +421,15 @@ Tile clock insertion             at most 350 ps               277.1 ps latest, 2
                                                                                                      sign-off
 Tile port-register arrivals      within 40 ps                 8.7 ps                                 sign-off
 Tile clock pins at the block     within 10 ps (plan)          3.6 ps                                 flat timing
-Block insertion delay            at most 595 ps               531.3 ps                               flat timing
-Skew                             80 ps tile, 100 ps block     19.6 ps tile, 34.2 ps block            sign-off, flat
-                                                                                                     timing
-Static IR drop                   1% tile, 2% top, 3% block    tile 0.70%, top 1.05%, sum 1.76%       sign-off
+Block insertion delay            at most 595 ps               557.7 ps, at an SRAM clock pin         flat timing
+Skew                             80 ps tile, 100 ps block     19.6 ps tile, 60.6 ps block with the   sign-off, flat
+                                                              SRAM pins                              timing
+Static IR drop                   1% tile, 2% top, 3% block    tile 0.70%, top 1.04%, sum 1.74%       sign-off
+Power of the change (goal)       at most 61.7 mW              59.37 mW in the workload at TT         sign-off goal
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-5. Estimates
+6. Estimates
 ============
 
 The following figures are estimates, for the reasons given.
@@ -192,17 +444,20 @@ The following figures are estimates, for the reasons given.
   with ideal supplies on the block's M9 straps and on the tile's M5 straps
   where the block's M6 straps cross them.
 * The SRAM views charge their clock energy on every edge whatever the chip
-  enable, which overstates their power, so the drop is computed at more
-  than the 2.0 mW and 3.0 mW a macro of the specification.
+  enable. In release 1.1 every SRAM was clocked in every cycle, which put it
+  at 3.16 mW, above the 2.0 mW and 3.0 mW a macro of the specification. In
+  release 1.2 a macro is clocked only in its enabled cycles, and the ten
+  take 5.35 mW in the workload.
 * The static drop of the block adds the tile's share and the top's share at
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-6. Not checked
+7. Not checked
 ==============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
-except where an item says otherwise.
+and 1.2 except where an item says otherwise. The block of release 1.2 was
+checked as that of release 1.1, with the checks of section 1.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -220,7 +475,7 @@ except where an item says otherwise.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 1.3), not by a sign-off in MX.
+  placement in a chip (section 2.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -235,11 +490,12 @@ except where an item says otherwise.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-7. Known weaknesses
+8. Known weaknesses
 ===================
 
-The following stay open after release 1.0 and 1.1. None of them is a
-failing check. Those that release 1.1 added are listed in section 1.4.
+The following stay open after releases 1.0 to 1.2. None of them is a
+failing check. Those that releases 1.2 and 1.1 added are listed in sections
+1.8 and 2.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -253,14 +509,18 @@ failing check. Those that release 1.1 added are listed in section 1.4.
   testbench of its own that presets them, not by the sign-off testbench.
 * A run pulse shorter than the synchronizer is not tested.
 * The ECO stage found nothing to repair in the release layouts, so its
-  repair path has run only on planted faults (run 023).
+  repair path has run only on planted faults (run 023). Release 1.2 put a
+  functional change through the stages after routing (the gate stage, then
+  the repair and final stages), with no timing repair needed.
 
-8. Hand-off read-back
+9. Hand-off read-back
 =====================
 
 ``make handoff-check`` read the views of the release back as an integrator
 would (ypsilanti-SFT Integration Notes, section 9.4), with the results
-below.
+below. In release 1.2 the block's views are those of the changed block
+(``make eco-handoff``), and its results are those of run 027 where they
+differ from run 025.
 
 ==============================  ==============================================================
 Part                            Result in run 025
@@ -272,14 +532,15 @@ tile Liberty views              1,392 arcs a corner, worst error 0.7 ps at SS, 0
                                 0.2 ps at FF
 block LEF                       outline equal, 313 pins (340 shapes) without a mismatch, 8
                                 keep-out blockages covered, 1,267,232 shapes on M1 to M9
-                                covered by obstructions
+                                covered by obstructions (1,267,637 in run 027)
 tile LEF                        outline equal, 351 pins without a mismatch, every shape on M1
                                 to M5 covered, no keep-out at this level
 netlist, SPEF and SDC           12 reads (2 levels, 2 modes, 3 corners) without a warning but
                                 the accepted one on tied tile inputs, every loaded net
                                 annotated
 pin table                       equal to the committed table
-manifest                        22 files with their SHA-256 checksums
+manifest                        22 files with their SHA-256 checksums (31 with the SDC of
+                                each corner and ``RELEASE``, from release 1.1)
 ==============================  ==============================================================
 
 ``make handoff-check-fault`` failed each part on its damaged view, as

@@ -355,7 +355,29 @@ block orientation              ``make handoff-check``      MX at an origin 0.024
 hand-off SDC port slacks       ``make handoff-check``      the block's SDC at SS with the maximum APB output
                                                            budget's reference pin dropped (``make
                                                            handoff-sdc-fault``)
+SRAM clock gates (release      ``make eco-tb-sram-clock``  the frozen RTL, which clocks every SRAM in every
+1.2)                                                       cycle (``make eco-tb-fault``), the gate's shift
+                                                           enable tied low, the strip buffers' gate enable
+                                                           tied low
+SRAM clocking of a netlist     ``make sram-duty-eco``      release 1.1's netlist taken as gated (``make
+                                                           sram-duty-fault``)
 =============================  ==========================  ===================================================
+
+Release 1.2 gates each SRAM's clock with its chip enable (ypsilanti-SFT
+Release Notes, section 1). Its checker, in ``eco/tb_sram_clock.patch``, is
+a top of its own, ``sft_sram_clock_tb``, that runs ``sft_tb`` unchanged as
+its only instance and watches the clock pin of each of the ten SRAMs,
+because the sign-off testbench must not reach inside the block. In each
+cycle with ``scan_en`` low it wants exactly one rising edge at the pin when
+the chip enable was high at the rising edge of ``clk``, and none when it was
+low, and with ``scan_en`` high one edge whatever the enable. A rise to an
+unknown level fails in any cycle that is judged. The first miss of each kind
+is a bench failure, and each SRAM's counts are printed at the end of the
+run. All twelve runs pass on the patched RTL. In the workload, template copy
+0 is clocked in 4,920 of 36,415 cycles. The shift side is seen in about 250
+random cycles an SRAM in ``reset_both``, the only run that raises
+``scan_en``. ``make sram-duty-eco`` counts the same on the final netlist of
+the changed block, in the workload.
 
 The wrap of the plane sequence number at 2\ :sup:`16` and of PLANES,
 WINDOWS and FRAME_ERRORS at 2\ :sup:`32` cannot be reached by the sign-off
@@ -409,6 +431,11 @@ The following are known and not yet answered by a test.
 * Shift mode, ``test_mode`` and the scan chains are exercised only by the
   scan shift simulations, not by this testbench.
 * A run pulse shorter than the synchronizer is not tested.
+* The SRAM clock checker of release 1.2 is not part of the sign-off
+  testbench, so the sign-off's gate-level and mutant runs do not include it.
+  It judges whole cycles, so an edge that raced the falling edge of ``clk``
+  would not be told apart, and it does not judge the few cycles whose
+  enable is unknown.
 * The template loop closes in 17 cycles at two lanes and misses its limit
   of 16 cycles by one. The planned four lanes close it in 15. The tile's
   assertion checks the loop against each context's own return interval,

@@ -23,3 +23,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 024_clean_signoff,09f3a8a,signoff,58.2,0.0,6.6,0,0,4190.3
 025_release,9213fd8,signoff,58.2,0.0,6.6,0,0,4190.3
 026_release,b8cedf5,signoff,58.2,0.0,6.6,0,0,4190.3
+027_release,6fa7583,signoff,51.9,0.0,7.0,0,0,4192.9
