@@ -90,7 +90,7 @@ ECO_START  := $(BUILD)/sft_top/final.odb
 ECO_LAYOUT := TOP_DIR=$(ECO) $(LAYOUT)
 
 .PHONY: top-eco-sram eco-views eco-checks eco-signoff eco-handoff eco-xcheck eco-floorplan-check \
-        eco-sram-arrivals eco-bench
+        eco-bench
 
 $(ECO)/stamps/gates: $(ECO_START) FORCE
 	$(call stamp,$@,$(ECO_START) flow/top/eco_sram_gates.tcl flow/top/tree.tcl $(TOP_CONFIG) $(FLOW_COMMON) \
@@ -159,23 +159,33 @@ eco-bench: $(ECO)/rtl/.patched
 	$(SIGNOFF) run -j $(THREADS) $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-ci/sft_top_eco
 
 # ------------------------------------------------------------------------------
-# SRAM clock arrivals before and after
+# SRAM clocks and paths before and after
 # ------------------------------------------------------------------------------
 
-# Each database is timed with one corner loaded, as sign-off times it
-ECO_ARRIVALS := $(BUILD)/checks_eco/sram_arrivals
+# Each database is timed with one corner loaded, as sign-off times it, for
+# the clock arrival at each SRAM, the worst setup and hold into its pins,
+# out of its clock pin and into its gate's enable
+ECO_SRAM_TIMING := $(BUILD)/checks_eco/sram_timing
 
-eco-sram-arrivals: $(ECO)/final.odb $(ECO_START)
-	@rm -rf $(ECO_ARRIVALS) && mkdir -p $(ECO_ARRIVALS)
+.PHONY: eco-sram-timing eco-sram-arrivals eco-sram-paths
+
+eco-sram-timing: $(ECO)/final.odb $(ECO_START)
+	@rm -rf $(ECO_SRAM_TIMING) && mkdir -p $(ECO_SRAM_TIMING)
 	@for block in sft_top sft_top_eco; do \
 	  for corner in ss ff; do \
-	    ARRIVAL_DIR=$(BUILD)/$$block ARRIVAL_CORNER=$$corner ARRIVAL_OUT=$(ECO_ARRIVALS)/$$block.$$corner.tsv \
-	      $(LAYOUT) scripts/sram_arrivals.tcl > $(ECO_ARRIVALS)/$$block.$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_ARRIVALS)/$$block.$$corner.log; exit 1; }; \
+	    base=$(ECO_SRAM_TIMING)/$$block.$$corner; \
+	    SRAM_DIR=$(BUILD)/$$block SRAM_CORNER=$$corner SRAM_ARRIVALS=$$base.arrivals.tsv SRAM_PATHS=$$base.paths.tsv \
+	      $(LAYOUT) scripts/sram_timing.tcl > $$base.log 2>&1 || { tail -5 $$base.log; exit 1; }; \
 	  done; \
 	done
-	$(PYTHON) scripts/compare_arrivals.py --before $(ECO_ARRIVALS)/sft_top --after $(ECO_ARRIVALS)/sft_top_eco \
-	  --out $(ECO_ARRIVALS)/arrivals.rpt
+
+eco-sram-arrivals: eco-sram-timing
+	$(PYTHON) scripts/compare_arrivals.py --before $(ECO_SRAM_TIMING)/sft_top --after $(ECO_SRAM_TIMING)/sft_top_eco \
+	  --out $(ECO_SRAM_TIMING)/arrivals.rpt
+
+eco-sram-paths: eco-sram-timing
+	$(PYTHON) scripts/compare_paths.py --before $(ECO_SRAM_TIMING)/sft_top --after $(ECO_SRAM_TIMING)/sft_top_eco \
+	  --out $(ECO_SRAM_TIMING)/paths.rpt
 
 # ------------------------------------------------------------------------------
 # Power
@@ -193,28 +203,6 @@ sram-duty-eco: $(ECO)/final.odb
 eco-power:
 	$(PYTHON) scripts/power_split.py --block sft_top=$(BUILD)/signoff/sft_top --block sft_top_eco=$(BUILD)/signoff/sft_top_eco \
 	  --tile $(BUILD)/signoff/sft_tile --out $(BUILD)/checks_eco/power.rpt
-
-# ------------------------------------------------------------------------------
-# Paths through the gates
-# ------------------------------------------------------------------------------
-
-# Worst setup and hold into each SRAM's pins, out of its clock pin and into
-# its gate's enable, in both layouts, with one corner loaded at a time
-ECO_PATHS := $(BUILD)/checks_eco/sram_paths
-
-.PHONY: eco-sram-paths
-
-eco-sram-paths: $(ECO)/final.odb $(ECO_START)
-	@rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
-	@for block in sft_top sft_top_eco; do \
-	  for corner in ss ff; do \
-	    PATHS_DIR=$(BUILD)/$$block PATHS_CORNER=$$corner PATHS_OUT=$(ECO_PATHS)/$$block.$$corner.tsv \
-	      $(LAYOUT) scripts/sram_paths.tcl > $(ECO_PATHS)/$$block.$$corner.log 2>&1 \
-	      || { tail -5 $(ECO_PATHS)/$$block.$$corner.log; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/compare_paths.py --before $(ECO_PATHS)/sft_top --after $(ECO_PATHS)/sft_top_eco \
-	  --out $(ECO_PATHS)/paths.rpt
 
 # ------------------------------------------------------------------------------
 # Picture

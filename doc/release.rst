@@ -91,7 +91,7 @@ FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 ---------------------------
 
 Every path that the gates touch was read in both layouts
-(``scripts/sram_paths.tcl``, one corner loaded at a time). The figures
+(``scripts/sram_timing.tcl``, one corner loaded at a time). The figures
 below were read on the build of run 027 after it ended, with the script of
 the next commit, and ``make eco-sram-paths`` now repeats them in ``make
 signoff``. The

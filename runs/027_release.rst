@@ -96,15 +96,16 @@ The block's worst setup path is now the gate enable of template copy 0,
 from ``u_fit_ctrl.tpl_select`` into ``u_template_store.u_tpl0.u_clock_gate.u_icg/ENA``
 at 51.9 ps. The enable must settle before the gate's own clock, which comes
 ahead of the SRAM's by the delays of the gate and the SRAM buffer, where the
-chip enable had 116.6 ps before the SRAM's clock. Release 1.1's worst path,
-into ``frame_errors`` (58.2 ps), is no longer the worst. The port registers' largest distance
-from the mean clock arrival rose from 8.9 to 11.6 ps at SS, inside the
-44.4 ps allowed. The five tree nets that feed the gates were routed again,
+chip enable had 116.6 ps before the SRAM's clock. Release 1.1's worst
+path, into ``frame_errors`` (58.2 ps), is no longer the worst. The port
+registers' largest distance from the mean clock arrival rose from 8.9 to
+11.6 ps at SS, inside the 44.4 ps allowed. The five tree nets that feed the gates were routed again,
 and the latest spine register in the final stage's report moved from 526.7
 to 531.6 ps.
 
 The paths through the gates were read afterwards on this run's build
-(``scripts/sram_paths.tcl``), worst over the ten SRAMs:
+(``scripts/sram_paths.tcl``, since merged into ``scripts/sram_timing.tcl``),
+worst over the ten SRAMs:
 
 .. code-block:: text
 

@@ -32,8 +32,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    before = {corner: read_table(f"{args.before}.{corner}.tsv") for corner in CORNERS}
-    after = {corner: read_table(f"{args.after}.{corner}.tsv") for corner in CORNERS}
+    before = {corner: read_table(f"{args.before}.{corner}.arrivals.tsv") for corner in CORNERS}
+    after = {corner: read_table(f"{args.after}.{corner}.arrivals.tsv") for corner in CORNERS}
     names = sorted(before["ss"])
     for corner in CORNERS:
         if sorted(before[corner]) != names or sorted(after[corner]) != names:

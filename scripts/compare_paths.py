@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    tables = {(when, corner): read_table(f"{prefix}.{corner}.tsv")
+    tables = {(when, corner): read_table(f"{prefix}.{corner}.paths.tsv")
               for when, prefix in (("before", args.before), ("after", args.after)) for corner in ("ss", "ff")}
     for (when, corner), rows in tables.items():
         srams = {sram for sram, _ in rows}

@@ -8,7 +8,8 @@ import pathlib
 import re
 import sys
 
-MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+from cell_models import copy_cell_models
+
 SCAN_FLOP = re.compile(r"(SDFHx\d+_ASAP7_75t_\w+\s+(\S+)\s*\()(.*?)(\);)", re.DOTALL)
 
 
@@ -36,13 +37,6 @@ def read_chains(path):
     return chains
 
 
-def drop_modules(text, names):
-    for name in names:
-        text = re.sub(rf"^\s*module\s+{name}\b.*?^\s*endmodule\b", "", text,
-                      flags=re.MULTILINE | re.DOTALL)
-    return text
-
-
 def main():
     arguments = parse_arguments()
     out = pathlib.Path(arguments.out)
@@ -61,20 +55,7 @@ def main():
         print(f"chain broken at {match.group(2)}")
     (out / "netlist.v").write_text(netlist)
 
-    # Kit models, less the cells that own models replace. Flop outputs get a
-    # delay of one step, so that a flop behind a deeper branch of the clock
-    # tree still takes its neighbour's old value in a simulation without
-    # timing.
-    own = set()
-    for path in arguments.model:
-        own.update(MODULE.findall(pathlib.Path(path).read_text()))
-    models = []
-    for path in sorted(pathlib.Path(arguments.cell_models).glob("asap7sc7p5t_*_RVT_TT_*.v")):
-        text = drop_modules(path.read_text(), own)
-        text = re.sub(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", text)
-        copy = out / path.name
-        copy.write_text(text)
-        models.append(copy)
+    models = copy_cell_models(arguments.cell_models, arguments.model, out)
 
     chains = read_chains(arguments.chains)
     lengths = ", ".join(str(length) for _, _, length, _ in chains)

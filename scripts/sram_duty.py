@@ -14,7 +14,8 @@ import subprocess
 import sys
 import time
 
-MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+from cell_models import copy_cell_models
+
 MACRO = re.compile(r"^\s*(fakeram_256x(?:64|128))\s+\\?(\S+)\s*\(", re.MULTILINE)
 
 MACROS = {
@@ -70,13 +71,6 @@ def parse_arguments():
 # Simulation
 # ==============================================================================
 
-def drop_modules(text, names):
-    for name in names:
-        text = re.sub(rf"^\s*module\s+{name}\b.*?^\s*endmodule\b", "", text,
-                      flags=re.MULTILINE | re.DOTALL)
-    return text
-
-
 def read_bench(arguments):
     bench = json.loads(pathlib.Path(arguments.design).read_text())["bench"]
     if bench["top"] != BENCH_TOP:
@@ -108,21 +102,9 @@ def prepare(arguments, bench_files, out):
     text = re.sub(r"_ASAP7_75t_(SL|L)\b", "_ASAP7_75t_R", text)
     (out / "netlist.v").write_text(text)
 
-    # Flop and latch outputs are delayed by one step, so that a register
-    # behind a deeper branch of the clock tree still takes its neighbour's
-    # old value, and the probe reads each chip enable as its macro does
-    own = set()
-    for path in arguments.model:
-        own.update(MODULE.findall(pathlib.Path(path).read_text()))
-    models = []
-    for path in sorted(pathlib.Path(arguments.cell_models).glob("asap7sc7p5t_*_RVT_TT_*.v")):
-        text = drop_modules(path.read_text(), own)
-        text = re.sub(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", text)
-        copy = out / path.name
-        copy.write_text(text)
-        models.append(copy)
-    if not models:
-        sys.exit(f"no cell models in {arguments.cell_models}")
+    # The delayed register outputs also let the probe read each chip enable
+    # as its macro does
+    models = copy_cell_models(arguments.cell_models, arguments.model, out)
 
     files = [str(path.resolve()) for path in models]
     files += [str(pathlib.Path(path).resolve()) for path in arguments.model]
