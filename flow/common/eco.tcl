@@ -68,18 +68,35 @@ proc time_signoff_mode {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_FIGURES).limits
 }
 
-# Each mode is timed in a run of its own, as in the timing stage. With both
-# modes loaded into one run, hold at FF read up to 2.4 ps away from what a
-# run of its own reads.
+# Each mode and corner is timed in a run of its own, as the sign-off times
+# them. With both modes loaded into one run, hold at FF read up to 2.4 ps
+# away from what a run of its own reads; with both corners loaded, the port
+# budgets took the slow corner's reference pin, and a tile input read 4.9 ps
+# of hold at FF where the sign-off read -0.4 ps.
 proc time_signoff_modes {database spef phase} {
   global eco_dir eco_limits
   set figures [dict create]
   foreach mode $::signoff_modes {
-    set base $eco_dir/$phase.$mode
-    exec env ECO_MODE=$mode ECO_DATABASE=$database ECO_SPEF=$spef ECO_FIGURES=$base.figures \
-      [info nameofexecutable] -no_splash -exit $::eco_script >& $base.log
-    dict set figures $mode [read_text $base.figures]
-    dict set eco_limits $phase $mode [string trim [read_text $base.figures.limits]]
+    set merged [dict create]
+    set limits {}
+    foreach corner $::corners {
+      set base $eco_dir/$phase.$mode.$corner
+      exec env ECO_MODE=$mode ECO_CORNER=$corner ECO_DATABASE=$database ECO_SPEF=$spef ECO_FIGURES=$base.figures \
+        [info nameofexecutable] -no_splash -exit $::eco_script >& $base.log
+      set values [read_text $base.figures]
+      foreach key {setup_wns hold_wns} {
+        dict set merged $key $corner [dict get $values $key $corner]
+      }
+      foreach key {setup_ends hold_ends slew capacitance fanout} {
+        dict incr merged $key [dict get $values $key]
+      }
+      set text [string trim [read_text $base.figures.limits]]
+      if {$text ne ""} {
+        lappend limits $text
+      }
+    }
+    dict set figures $mode $merged
+    dict set eco_limits $phase $mode [join $limits \n]
   }
   return $figures
 }

@@ -8,7 +8,12 @@ source flow/common/eco.tcl
 source flow/top/config.tcl
 
 set eco_script [info script]
-read_libraries 1
+
+# A run that times one mode reads the one corner that it times
+if {[info exists ::env(ECO_CORNER)]} {
+  set corners [list $::env(ECO_CORNER)]
+}
+read_libraries 1 $corners
 read_tile_libraries
 
 if {[info exists ::env(ECO_MODE)]} {
