@@ -110,6 +110,18 @@ set clock_buffers      {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set trunk_buffer       BUFx12_ASAP7_75t_R
 set delay_buffer       BUFx2_ASAP7_75t_R
 set sram_buffer        BUFx12_ASAP7_75t_R
+
+# A gated SRAM's gate takes the tree net this many levels above the nearest
+# leaf, so that delay buffers can bring the SRAM to the registers' arrival
+# plus the offset (ps)
+set sram_tap_levels    1
+set sram_clock_offset  0
+
+# The spine's balance target is estimated from placement. Routed, the spine
+# registers came 5 ps after the tiles' port registers at 1.125 GHz, but 26 ps
+# before them in the first build at 1.25 GHz, which took 20 ps from the port
+# paths in flat timing. That grade aims the spine later by the difference.
+set spine_clock_offset [dict get {1125 0 1250 25} $::env(SFT_GRADE)]
 set clock_max_skew     40
 set clock_max_slew     50
 set tile_pin_spread    10

@@ -29,23 +29,32 @@ set clk_net [[$block findBTerm clk] getNet]
 
 # The tiles get the planned arms, the SRAMs hang on the register tree once it
 # is built, and the registers and clock gates get the tree builder's tree.
+# Where the RTL gates an SRAM's clock, the gate hangs on the register tree
+# in the SRAM's place, and its own clock net is built below.
 set tile_pins  {}
 set sram_pins  {}
 set spine_pins {}
+set sram_gates {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
-    lappend spine_pins $iterm
+    set gated_pin [gated_sram_pin $inst]
+    if {$gated_pin ne ""} {
+      lappend sram_gates [list $iterm $gated_pin]
+    } else {
+      lappend spine_pins $iterm
+    }
   } elseif {[$inst findITerm {scan_in[0]}] ne "NULL"} {
     lappend tile_pins $iterm
   } else {
     lappend sram_pins $iterm
   }
 }
-foreach iterm [concat $tile_pins $sram_pins $spine_pins] {
+foreach iterm [concat $tile_pins $sram_pins $spine_pins {*}$sram_gates] {
   $iterm disconnect
 }
-puts "clk sinks: [llength $tile_pins] tiles, [llength $sram_pins] SRAMs, [llength $spine_pins] registers and gates"
+puts "clk sinks: [llength $tile_pins] tiles, [llength $sram_pins] SRAMs, [llength $sram_gates] SRAM clock gates,\
+  [llength $spine_pins] registers and gates"
 
 # ------------------------------------------------------------------------------
 # Trunk
@@ -113,9 +122,10 @@ drive_pins $hub clk_hub [concat $arm_inputs [list [$spine_root findITerm A]]]
 drive_pins $spine_root clk_spine $spine_pins
 
 # Nets behind the spine's clock gates are built too, else they stay unbuffered
+set sram_gate_insts [lmap entry $sram_gates { [lindex $entry 0] getInst }]
 set tree_nets {clk_spine pclk}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_insts} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -184,8 +194,18 @@ if {![llength $leaves]} {
 
 # Each SRAM clock pin (25 fF) gets a buffer of its own at the pin, beside the
 # nearest leaf buffer and fed from the same net, so that it loads no leaf.
+# A gated SRAM's gate stands beside that buffer and drives it, so that the
+# buffer still drives the pin; the gate takes the leaf's net, or a net
+# further up the tree ($sram_tap_levels), and is balanced below.
+set sram_sinks [lmap pin $sram_pins { list $pin "" }]
+foreach entry $sram_gates {
+  lassign $entry gate_pin pin
+  lappend sram_sinks [list $pin [$gate_pin getInst]]
+}
 set sram_buffers {}
-foreach pin $sram_pins {
+set gated_srams  {}
+foreach sink $sram_sinks {
+  lassign $sink pin gate
   lassign [pin_centre $pin] x y
   set best ""
   foreach leaf $leaves {
@@ -198,7 +218,20 @@ foreach pin $sram_pins {
   set name   "clk_sram_[llength $sram_buffers]"
   set buffer [place_clock_buffer ${name}_buffer $sram_buffer $x $y]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  } else {
+    set tap [tree_net_above [[$leaf findITerm A] getNet] $sram_tap_levels]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $gate setLocation $buffer_x $buffer_y
+    $gate setOrient [$buffer getOrient]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $tap
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    lappend gated_srams [list $gate [get_pins "[[$pin getInst] getName]/clk"]]
+    puts [format "%s: gate on %s" [$gate getName] [$tap getName]]
+  }
   drive_pins $buffer $name [list $pin]
   lappend sram_buffers $buffer
   lappend placed_buffers $buffer
@@ -235,7 +268,7 @@ foreach pin [registers_behind $spine_net] {
 set tile_arrival   [mean [lmap pin $tile_clock_pins { get_property $pin arrival_max_rise }]]
 set tile_slew      [mean [lmap pin $tile_clock_pins { get_property $pin slew_max_rise }]]
 set tile_insertion [tile_clock_insertion [dict get $tile_libs ss] $tile_slew]
-set target         [expr {$tile_arrival + $tile_insertion}]
+set target         [expr {$tile_arrival + $tile_insertion + $spine_clock_offset}]
 
 set delays [add_clock_delay clk_spine_root/A $spine_clock_pins $target [list $middle $hub_y] clk_spine_delay]
 set placed_buffers [concat $placed_buffers $delays]
@@ -247,6 +280,17 @@ foreach gate $gates registers $gated_groups {
   set placed_buffers [concat $placed_buffers $delays]
   puts [format "%s: %d registers, %d delay buffers, %.1f ps" [$gate getName] [llength $registers] \
     [llength $delays] [mean_arrival $registers]]
+}
+
+# Each gated SRAM's clock pin aims at the same target, later by
+# $sram_clock_offset where the SRAM's paths call for it
+foreach entry $gated_srams {
+  lassign $entry gate pin
+  set delays [add_clock_delay "[$gate getName]/CLK" [list $pin] [expr {$target + $sram_clock_offset}] \
+    [pin_centre [$gate findITerm CLK]] clk_sram_delay]
+  set placed_buffers [concat $placed_buffers $delays]
+  set_dont_touch [get_cells [$gate getName]]
+  puts [format "%s: %d delay buffers, %.1f ps at the SRAM" [$gate getName] [llength $delays] [mean_arrival [list $pin]]]
 }
 
 # The planned trunk, arms and delay buffers stay as built

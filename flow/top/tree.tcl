@@ -66,6 +66,44 @@ proc mean {values} {
 }
 
 # ------------------------------------------------------------------------------
+# Gated SRAM clocks
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pin that a clock gate drives directly, or ""
+proc gated_sram_pin {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "clk"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The tree net the given number of buffer levels above a net
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------------------
 # Tile insertion
 # ------------------------------------------------------------------------------
 
