@@ -14,11 +14,27 @@ LANES   ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
 
+# Speed grade: the fit clock's period of each grade is set in
+# constraints/grade.tcl, which the functional constraints read
+GRADE       ?= 1125
+GRADE_TABLE := constraints/grade.tcl
+export SFT_GRADE := $(GRADE)
+
+# The grade's period in ns, for the simulations and power runs
+GRADE_PERIOD_NS := $(shell awk '$$1 == "$(GRADE)" { print $$2 / 1000 }' $(GRADE_TABLE))
+ifeq ($(GRADE_PERIOD_NS),)
+$(error grade $(GRADE) is not in $(GRADE_TABLE))
+endif
+
+# A grade other than the first builds in folders and signs off under
+# configurations of its own, named with the grade
+GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+
 export THREADS FLOW_HOME
 
 include tools/tools.mk
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(GRADE_TABLE)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -53,7 +69,7 @@ FORCE:
 # Fit tile
 # ==============================================================================
 
-TILE         := $(BUILD)/sft_tile
+TILE         := $(BUILD)/sft_tile$(GRADE_SUFFIX)
 TILE_RTL     := rtl/sft_pkg.sv rtl/sft_clock_gate.sv rtl/sft_check_arm.sv \
                 $(filter-out rtl/sft_tile.sv,$(sort $(wildcard rtl/sft_tile_*.sv))) rtl/sft_tile.sv
 TILE_SDC     := constraints/sft_tile.func.sdc
@@ -68,10 +84,10 @@ export TILE_NETLIST
 # Synthesis
 # ------------------------------------------------------------------------------
 
-TILE_SYNTH_SETTINGS := $(SYNTH) top=sft_tile LANES=$(LANES) effort=$(SYNTH_EFFORT)
+TILE_SYNTH_SETTINGS := $(SYNTH) top=sft_tile LANES=$(LANES) effort=$(SYNTH_EFFORT) grade=$(GRADE)
 
 $(TILE)/stamps/synth: FORCE
-	$(call stamp,$@,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl,$(TILE_SYNTH_SETTINGS))
+	$(call stamp,$@,$(TILE_RTL) $(TILE_SDC) $(GRADE_TABLE) $(SYNTH_SCRIPT) flow/common/platform.tcl,$(TILE_SYNTH_SETTINGS))
 
 $(TILE_NETLIST): $(TILE)/stamps/synth
 	@mkdir -p $(@D)/stages
@@ -215,7 +231,7 @@ tile-gds:          $(TILE)/final.gds
 tile-views:        $(TILE_VIEWS)/sft_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib)
 tile-routed-picture: $(TILE)/routed.png
 
-TILE_SIGNOFF := signoff/sft_tile.toml
+TILE_SIGNOFF := signoff/sft_tile$(GRADE_SUFFIX).toml
 
 # --release applies the release bars, at which nothing may be open
 SIGNOFF_FLAGS ?=
@@ -227,7 +243,7 @@ tile-place-equiv: $(TILE)/detail_place.odb
 
 # A whole run takes minutes, so it is best started in the background
 tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TILE_SIGNOFF) --out $(BUILD)/signoff/sft_tile
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) $(TILE_SIGNOFF) --out $(BUILD)/signoff/$(basename $(notdir $(TILE_SIGNOFF)))
 
 # The final netlist against the synthesized one, with scan_en held low and
 # the stitched scan outputs left out
@@ -235,7 +251,7 @@ tile-final-equiv: $(TILE)/final.odb
 	$(EQUIV_NETLISTS) $(TILE)/final_equiv $(TILE_NETLIST) $(TILE)/final.v sft_tile '{scan_en: 0}' scan_out
 
 tile-early: $(TILE)/detail_place.odb
-	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE)/detail_place.def --out $(BUILD)/signoff-early/sft_tile
+	$(SIGNOFF) run -j $(THREADS) $(TILE_SIGNOFF) --early $(TILE)/detail_place.def --out $(BUILD)/signoff-early/$(basename $(notdir $(TILE_SIGNOFF)))
 
 tile-clean:
 	rm -rf $(TILE)
@@ -335,6 +351,7 @@ include handoff.mk
 include eco.mk
 include eco_tb.mk
 include power.mk
+include grade.mk
 
 # ==============================================================================
 # Help

@@ -6,10 +6,10 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 CI_GROUPS  ?= lock,design,bench,coverage,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco \
+.PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco ci-grade \
         tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
 
-ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco
+ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco ci-grade
 	@echo "ci: every check passed"
 
 # ------------------------------------------------------------------------------
@@ -78,6 +78,10 @@ ci-handoff: handoff handoff-check handoff-check-fault
 # the final block with the duty count of the gated netlist
 ci-eco: eco-rtl-check eco-bench eco-xcheck eco-tb-sram-clock eco-tb-fault top-eco-sram eco-floorplan-check \
         sram-duty sram-duty-eco sram-duty-fault
+
+# The 1.25 GHz grade: the lock of both configurations, the early sign-off of
+# the placed tile and of the block's netlist before placement
+ci-grade: grade-lock grade-early
 
 # ------------------------------------------------------------------------------
 # Own simulations

@@ -2,7 +2,7 @@
 # ci_checks.mk : tile views and flat block timing checks
 # ==============================================================================
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 
 .PHONY: tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault
 
@@ -81,7 +81,9 @@ FLAT_FAULTS := $(CHECKS)/flat_faults
 top-flat-timing-fault: $(TOP)/final.odb $(TILE_VIEWS)/sft_tile.lef $(VIEW_LIBS)
 	@rm -rf $(FLAT_FAULTS)
 	@mkdir -p $(FLAT_FAULTS)
-	@sed 's/^set clk_period  888.9$$/set clk_period  850/' constraints/sft_top.func.sdc > $(FLAT_FAULTS)/period.sdc
+	@sed 's/^set clk_period  $$grade_period$$/set clk_period  [expr {$$grade_period - 39}]/' constraints/sft_top.func.sdc \
+	  > $(FLAT_FAULTS)/period.sdc
+	@! cmp -s constraints/sft_top.func.sdc $(FLAT_FAULTS)/period.sdc
 	@{ cat constraints/sft_top.func.sdc; \
 	   echo 'set_timing_derate -late 1.60 -cell_delay [get_cells -of_objects [get_pins -of_objects \
 	     [get_nets -of_objects [get_pins u_tile3/clk]] -filter "direction == output"]]'; \

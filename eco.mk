@@ -10,7 +10,7 @@
 ECO             := $(BUILD)/sft_top_eco
 ECO_RTL_PATCHES := eco/sram_clock_gates.patch
 ECO_TB_PATCHES  := $(sort $(wildcard eco/tb_*.patch))
-ECO_RTL         := $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_RTL))
+ECO_RTL         := $(patsubst rtl/%,$(ECO)/rtl/%,$(TOP_FROZEN_RTL))
 ECO_SIGNOFF     := signoff/sft_top_eco.toml
 
 .PHONY: eco-rtl eco-rtl-check eco-synth
@@ -63,10 +63,10 @@ eco-rtl-check:
 
 # The same settings as the block's synthesis. Its netlist is what the ECO's
 # layout is proved against.
-ECO_SYNTH_SETTINGS := $(SYNTH) top=sft_top LANES=$(LANES) effort=$(SYNTH_EFFORT)
+ECO_SYNTH_SETTINGS := $(SYNTH) top=sft_top LANES=$(LANES) effort=$(SYNTH_EFFORT) grade=$(GRADE)
 
 $(ECO)/stamps/synth: $(ECO)/rtl/.patched $(TOP_TILE_FILES) FORCE
-	$(call stamp,$@,$(ECO_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl $(TOP_TILE_FILES),$(ECO_SYNTH_SETTINGS))
+	$(call stamp,$@,$(ECO_RTL) $(TOP_SDC) $(GRADE_TABLE) $(SYNTH_SCRIPT) flow/common/platform.tcl $(TOP_TILE_FILES),$(ECO_SYNTH_SETTINGS))
 
 $(ECO)/synth/synth.v: $(ECO)/stamps/synth
 	@mkdir -p $(@D)/stages

@@ -2,11 +2,11 @@
 # handoff.mk : hand-off views, manifest and their read-back
 # ==============================================================================
 
-HANDOFF       := $(BUILD)/handoff
+HANDOFF       := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_CHECK := $(CHECKS)/handoff
 HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
-RELEASE       ?= 1.1
+RELEASE       ?= $(if $(GRADE_SUFFIX),1.3,1.1)
 
 include sdc.mk
 

@@ -31,7 +31,7 @@ SRAM_DUTY = $(PYTHON) scripts/sram_duty.py \
   --ram-liberty $(SRAM_DUTY_LIBS)/fakeram_256x64.lib --ram-liberty $(SRAM_DUTY_LIBS)/fakeram_256x128.lib \
   --gate-liberty $(SRAM_DUTY_LIBS)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib --gate-cell ICGx1_ASAP7_75t_R \
   --block-power-mw $(SRAM_DUTY_POWER_MW) --cells-power-mw $(SRAM_DUTY_CELLS_MW) \
-  --period-ns 0.8889 --threads $(THREADS)
+  --period-ns $(GRADE_PERIOD_NS) --threads $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Targets

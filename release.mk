@@ -31,14 +31,16 @@ top-views: $(TOP_VIEWS)/sft_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)
 # then the project's own checks of both levels. Release 1.2 is the block of
 # release 1.1 with the SRAM clock gates added by an engineering change
 # (eco.mk): both block layouts are signed off and checked, and the hand-off
-# views are those of the changed block.
+# views are those of the changed block. Release 1.3 adds the 1.25 GHz grade
+# of release 1.2 (grade.mk), signed off, checked and handed off in folders of
+# its own.
 signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
          tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
          sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
          floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
          tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
          eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals eco-sram-paths eco-power \
-         eco-handoff
+         eco-handoff grade-signoff grade-checks grade-handoff grade-lef-compare grade-lef-compare-fault grade-paths
 	@echo "signoff: every level and check ran"
 
 # Sign-off at the release bars, at which nothing may be open

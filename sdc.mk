@@ -2,7 +2,7 @@
 # sdc.mk : stand-alone hand-off SDC and its slack read-back
 # ==============================================================================
 
-HANDOFF_SDC         := $(BUILD)/handoff_sdc
+HANDOFF_SDC         := $(BUILD)/handoff_sdc$(GRADE_SUFFIX)
 HANDOFF_SDC_CHECK   := $(HANDOFF_CHECK)/sdc
 HANDOFF_SDC_LEVELS  := sft_tile sft_top
 HANDOFF_SDC_MODES   := func shift

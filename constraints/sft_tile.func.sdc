@@ -2,7 +2,9 @@
 # sft_tile.func.sdc : fit tile constraints in functional mode
 # ==============================================================================
 
-set period 888.9
+# The fit clock's period is the speed grade's
+source constraints/grade.tcl
+set period $grade_period
 
 # ------------------------------------------------------------------------------
 # Clock clk
@@ -33,7 +35,8 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 # The spine side takes 70% of the period, so every path between a port and
-# a register inside the tile has the remaining 267 ps.
+# a register inside the tile has the remaining 30% (267 ps at 1.125 GHz,
+# 240 ps at 1.25 GHz).
 set port_share 0.7
 
 set_load 4 [all_outputs]

@@ -2,7 +2,9 @@
 # sft_top.func.sdc : block constraints in functional mode
 # ==============================================================================
 
-set clk_period  888.9
+# The fit clock's period is the speed grade's
+source constraints/grade.tcl
+set clk_period  $grade_period
 set pclk_period 10000
 
 # ------------------------------------------------------------------------------

@@ -50,6 +50,7 @@ if {[llength $unmatched_queries]} {
 # ------------------------------------------------------------------------------
 
 set library_line {^\s*source\s+/opt/signoff/sdc\.tcl\s*$}
+set grade_line   {^\s*source\s+constraints/grade\.tcl\s*$}
 set arrival_line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$}
 set expansion    {\{\*\}\$\{?(\w+)\}?}
 set leftovers    {at_mean_arrival|mean_clock_arrival|clock_arrival|\{\*\}\$|(^|[\[;\{])\s*source\M}
@@ -81,6 +82,16 @@ foreach line $lines {
   set command ""
 
   if {[regexp $library_line $text]} continue
+
+  # The speed grade's period stands in the hand-off SDC as a number
+  if {[regexp $grade_line $text]} continue
+  if {[string first {$grade_period} $text] >= 0} {
+    if {![info exists ::grade_period]} {
+      fail "line $first_line: the SDC left no value in grade_period"
+      continue
+    }
+    set text [string map [list {$grade_period} $::grade_period] $text]
+  }
   if {[regexp $arrival_line $text -> variable clock]} {
     if {[dict exists $references $variable]} {
       fail "line $first_line: $variable is set from the library a second time"

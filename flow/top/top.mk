@@ -2,13 +2,23 @@
 # top.mk : block synthesis and layout through placement
 # ==============================================================================
 
-TOP         := $(BUILD)/sft_top
-TOP_RTL     := rtl/sft_pkg.sv \
-               $(filter-out rtl/sft_pkg.sv rtl/sft_top.sv rtl/sft_tile%,$(sort $(wildcard rtl/*.sv))) \
-               rtl/sft_top.sv
+TOP         := $(BUILD)/sft_top$(GRADE_SUFFIX)
+TOP_FROZEN_RTL := rtl/sft_pkg.sv \
+                  $(filter-out rtl/sft_pkg.sv rtl/sft_top.sv rtl/sft_tile%,$(sort $(wildcard rtl/*.sv))) \
+                  rtl/sft_top.sv
+
+# A later grade has release 1.2's function: the frozen RTL with the patches
+# of eco/ applied to a copy (eco.mk)
+ifeq ($(GRADE_SUFFIX),)
+TOP_RTL       := $(TOP_FROZEN_RTL)
+TOP_RTL_READY :=
+else
+TOP_RTL       := $(patsubst rtl/%,$(BUILD)/sft_top_eco/rtl/%,$(TOP_FROZEN_RTL))
+TOP_RTL_READY := $(BUILD)/sft_top_eco/rtl/.patched
+endif
 TOP_SDC     := constraints/sft_top.func.sdc
 TOP_CONFIG  := flow/top/config.tcl
-TOP_NETLIST ?= $(TOP)/synth/synth.v
+TOP_NETLIST := $(TOP)/synth/synth.v
 
 # Abstract of the fit tile, from the tile's own flow
 TOP_TILE_VIEWS ?= $(TILE_VIEWS)
@@ -20,7 +30,7 @@ TOP_TILE_FILES := $(TOP_TILE_LEF) $(filter %.lib,$(TOP_TILE_LIBS))
 # the length of each tile chain
 TOP_TILE_VIEW_LIBS := ss $(TOP_TILE_VIEWS)/sft_tile.ss.lib tt $(TOP_TILE_VIEWS)/sft_tile.tt.lib \
                       ff $(TOP_TILE_VIEWS)/sft_tile.ff.lib
-TOP_TILE_CHAINS    ?= $(TILE)/final.chains.rpt
+TOP_TILE_CHAINS    := $(TILE)/final.chains.rpt
 TOP_TILE_NETLIST   ?= $(TOP_TILE_VIEWS)/sft_tile.v
 TOP_TILE_GDS       ?= $(TILE)/final.gds
 
@@ -45,10 +55,10 @@ ifneq ($(TOP_LAYOUT),eco)
 
 # The tiles are hard macros, so synthesis reads their slow view as it reads
 # the SRAMs' and keeps them as instances.
-TOP_SYNTH_SETTINGS := $(SYNTH) top=sft_top LANES=$(LANES) effort=$(SYNTH_EFFORT)
+TOP_SYNTH_SETTINGS := $(SYNTH) top=sft_top LANES=$(LANES) effort=$(SYNTH_EFFORT) grade=$(GRADE)
 
-$(TOP)/stamps/synth: $(TOP_TILE_FILES) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/platform.tcl $(TOP_TILE_FILES),$(TOP_SYNTH_SETTINGS))
+$(TOP)/stamps/synth: $(TOP_TILE_FILES) $(TOP_RTL_READY) FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(GRADE_TABLE) $(SYNTH_SCRIPT) flow/common/platform.tcl $(TOP_TILE_FILES),$(TOP_SYNTH_SETTINGS))
 
 $(TOP)/synth/synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(@D)/stages
@@ -118,7 +128,7 @@ TOP_GDS_INPUTS := --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
                   $(foreach name,fakeram_256x64 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(name).lef) \
                   --lef $(TOP_TILE_LEF) --gds $(TOP_TILE_GDS) --allow-empty 'fakeram_*'
 
-$(TOP)/stamps/gds: $(TOP)/final.odb FORCE
+$(TOP)/stamps/gds: $(TOP)/final.odb $(TOP_TILE_GDS) FORCE
 	$(call stamp,$@,$(TOP)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) scripts/def_to_gds.py,$(TOP_GDS_INPUTS))
 
 $(TOP)/final.gds: $(TOP)/stamps/gds
@@ -188,7 +198,7 @@ top-final:        $(TOP)/final.odb
 	@sed -n '1,4p' $(TOP)/final.timing.rpt | sed 's/^/    /'
 	@sed 's/^/    /' $(TOP)/final.tree.rpt
 
-TOP_SIGNOFF ?= signoff/sft_top.toml
+TOP_SIGNOFF ?= signoff/sft_top$(GRADE_SUFFIX).toml
 
 top-early: $(TOP)/detail_place.odb
 	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP)/detail_place.def --out $(BUILD)/signoff-early/sft_top
