@@ -352,6 +352,7 @@ include eco.mk
 include eco_tb.mk
 include power.mk
 include grade.mk
+include lef_compare.mk
 
 # ==============================================================================
 # Help
