@@ -330,8 +330,8 @@ tile-eco-fault: $(TILE)/route.odb
 	@mkdir -p $(TILE_ECO_FAULT)
 	@FAULT=slow FAULT_DIR=$(TILE_ECO_FAULT) $(LAYOUT) flow/tile/faults.tcl > $(TILE_ECO_FAULT)/plant.log 2>&1 \
 	  || { echo "  slow: the fault could not be planted"; exit 1; }
-	@TILE_DIR=$(TILE_ECO_FAULT) $(LAYOUT) flow/tile/eco.tcl > $(TILE_ECO_FAULT)/eco.log 2>&1 \
-	  || { echo "  slow: the ECO stage failed, see $(TILE_ECO_FAULT)/eco.log"; exit 1; }
+	@TILE_DIR=$(TILE_ECO_FAULT) $(LAYOUT) flow/tile/eco.tcl > $(TILE_ECO_FAULT)/eco_stage.log 2>&1 \
+	  || { echo "  slow: the ECO stage failed, see $(TILE_ECO_FAULT)/eco_stage.log"; exit 1; }
 	$(call eco_repaired,slow,$(TILE_ECO_FAULT)/eco.rpt)
 
 # ==============================================================================

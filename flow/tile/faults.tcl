@@ -39,9 +39,11 @@ switch $::env(FAULT) {
   }
   slow {
     # The gates on the worst data path at SS, from its end back, set to the
-    # smallest drive of their kind until the path misses by 30 ps or no gate
-    # is left. Their nets are routed again, so that the copy is a sound
-    # routed layout.
+    # smallest drive and the slowest threshold voltage of their kind until
+    # the path misses by 30 ps or no gate is left. At 1.25 GHz the path's
+    # gates were already at their smallest drive, so the drive alone left it
+    # passing. The changed cells are legalized and their nets routed again,
+    # so that the copy is a sound routed layout.
     set ::clock_tree_built 1
     read_constraints $sdc_file
     free_test_inputs $test_ports clk
@@ -50,6 +52,7 @@ switch $::env(FAULT) {
     set spef $::env(FAULT_DIR)/plant.spef
     read_extracted_parasitics $spef
     set path [[lindex [find_timing_paths -path_delay max -corner ss -sort_by_slack] 0] path]
+    set cells [cell_states]
     global_route -start_incremental
     set nets {}
     foreach pin [lrange [$path pins] 1 end] {
@@ -61,10 +64,10 @@ switch $::env(FAULT) {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.+)x(\d+)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive flavor]} continue
       foreach size {1 2 3} {
-        set twin [[ord::get_db] findMaster ${kind}x${size}_$flavor]
+        set twin [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_R]
         if {$twin ne "NULL"} break
       }
-      if {$twin eq "NULL" || $size >= $drive} continue
+      if {$twin eq "NULL" || ($size >= $drive && $flavor eq "ASAP7_75t_R")} continue
       $inst swapMaster $twin
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -72,6 +75,15 @@ switch $::env(FAULT) {
         }
       }
       puts "swapped [$inst getName] from $master to [$twin getName]"
+    }
+    legalize_changed_cells $cells
+    foreach entry [dict get [cell_changes $cells] moved] {
+      set inst [$block findInst [lindex $entry 0]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
     }
     destroy_wires [lsort -unique $nets]
     global_route -end_incremental

@@ -276,8 +276,8 @@ top-eco-fault: $(TOP)/route.odb
 	@mkdir -p $(TOP_ECO_FAULT)
 	@FAULT=late FAULT_DIR=$(TOP_ECO_FAULT) $(LAYOUT) flow/top/faults.tcl > $(TOP_ECO_FAULT)/plant.log 2>&1 \
 	  || { echo "  late: the fault could not be planted"; exit 1; }
-	@TOP_DIR=$(TOP_ECO_FAULT) $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO_FAULT)/eco.log 2>&1 \
-	  || { echo "  late: the ECO stage failed, see $(TOP_ECO_FAULT)/eco.log"; exit 1; }
+	@TOP_DIR=$(TOP_ECO_FAULT) $(LAYOUT) flow/top/eco.tcl > $(TOP_ECO_FAULT)/eco_stage.log 2>&1 \
+	  || { echo "  late: the ECO stage failed, see $(TOP_ECO_FAULT)/eco_stage.log"; exit 1; }
 	$(call eco_repaired,late,$(TOP_ECO_FAULT)/eco.rpt)
 
 top-help:
