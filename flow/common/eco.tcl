@@ -4,6 +4,10 @@
 
 set signoff_modes {func shift}
 
+# Setup repair aims past zero, because after the incremental route the
+# extracted timing read up to 0.04 ps of miss where the repair read none
+set eco_setup_margin 5
+
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
@@ -395,7 +399,7 @@ proc run_eco_stage {input output repair_hold} {
     repair_design
   }
   if {"setup" in $repairs} {
-    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -setup -setup_margin [expr {max($::setup_margin, $::eco_setup_margin)}]
   }
   if {"hold" in $repairs} {
     {*}$repair_hold
