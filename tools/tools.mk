@@ -23,8 +23,11 @@ LAYOUT_VERSION := $(LAYOUT_TOOL) -version
 # $(call layout_log_problems,LOG) prints the warnings and errors of a run.
 # STA-3793 is accepted: at the block the south tiles' chain inputs are tied
 # low and scan_en is held by the mode, so a tile's view sees constants that
-# its netlist would carry through, and its arcs stay pessimistic.
-layout_log_problems = grep -E '^\[(WARNING|ERROR)|^Error' $(1) | grep -v -e '\[WARNING STA-3793\]'
+# its netlist would carry through, and its arcs stay pessimistic. STA-3792 is
+# accepted too: where a tile's scan chain ends on the flop that drives one of
+# its chain outputs, the view gives the scan output as the same signal, so the
+# next tile's two inputs carry one signal, which its view times as two.
+layout_log_problems = grep -E '^\[(WARNING|ERROR)|^Error' $(1) | grep -v -e '\[WARNING STA-3793\]' -e '\[WARNING STA-3792\]'
 
 # ------------------------------------------------------------------------------
 # Pictures
