@@ -45,9 +45,12 @@ endif
 grade-build:
 	$(GRADE_MAKE) tile-final tile-gds tile-views top-final top-gds top-views
 
-# The tile first, since the block's sign-off reads the tile's report
+# The tile first, since the block's sign-off reads the tile's report. The
+# grade's runs of the testbench's reset sweep stand open (tb/pending), and
+# an open item fails the release bars, so the grade is signed off without
+# them: its verdict is OPEN at best, and it is not a released build.
 grade-signoff: grade-build
-	$(GRADE_MAKE) tile-signoff top-signoff
+	$(GRADE_MAKE) tile-signoff top-signoff SIGNOFF_FLAGS="$(filter-out --release,$(SIGNOFF_FLAGS))"
 
 # The project's own checks on the grade's layouts
 grade-checks: grade-build
@@ -144,3 +147,15 @@ grade-lef-compare:
 grade-lef-compare-fault:
 	$(MAKE) --no-print-directory lef-compare-fault CHECKS=$(GRADE_CHECKS) \
 	  LEF_COMPARE_FAULT_LEF=$(GRADE_HANDOFF)/sft_tile/sft_tile.lef
+
+# ------------------------------------------------------------------------------
+# Power and drop
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-power
+
+# Sign-off power of the grade's block, split into the SRAMs, the tiles and
+# the spine, with its drop summed with the tile's
+grade-power:
+	$(PYTHON) scripts/power_split.py --block sft_top_$(GRADE_FAST)=$(BUILD)/signoff/sft_top_$(GRADE_FAST) \
+	  --tile $(BUILD)/signoff/sft_tile_$(GRADE_FAST) --out $(GRADE_CHECKS)/power.rpt

@@ -40,7 +40,7 @@ signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan
          floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
          tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
          eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals eco-sram-paths eco-power \
-         eco-handoff grade-signoff grade-checks grade-handoff grade-lef-compare grade-lef-compare-fault grade-paths
+         eco-handoff grade-signoff grade-checks grade-handoff grade-lef-compare grade-lef-compare-fault grade-paths grade-power
 	@echo "signoff: every level and check ran"
 
 # Sign-off at the release bars, at which nothing may be open

@@ -13,6 +13,20 @@ sft_tile,setup_slack_ns,0.03346
 sft_tile,synth_cells,16441
 sft_tile,timed_endpoints,22096
 sft_tile,wire_length_um,97504.7
+sft_tile_1250,bench_cycles,39717
+sft_tile_1250,bench_fits_per_kcycle,500
+sft_tile_1250,cell_area_um2,3664.51
+sft_tile_1250,core_area_um2,6122.2
+sft_tile_1250,die_area_um2,6479.59
+sft_tile_1250,excepted_endpoints,0
+sft_tile_1250,exceptions,2
+sft_tile_1250,hold_slack_ns,0.005901
+sft_tile_1250,period_ns,0.8
+sft_tile_1250,power_mw,6.82432
+sft_tile_1250,setup_slack_ns,0.021318
+sft_tile_1250,synth_cells,16917
+sft_tile_1250,timed_endpoints,22096
+sft_tile_1250,wire_length_um,104110
 sft_top,bench_cycles,36415
 sft_top,bench_fits_per_kcycle,500
 sft_top,cell_area_um2,4190.28
