@@ -74,7 +74,7 @@ grade-early:
 
 .PHONY: top-early-synth
 
-top-early-synth: $(TOP)/synth/synth.v
+top-early-synth: $(TOP)/synth/synth.v $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib)
 	$(SIGNOFF) run -j $(THREADS) $(TOP_SIGNOFF) --early $(TOP)/synth/synth.v \
 	  --out $(BUILD)/signoff-early/$(basename $(notdir $(TOP_SIGNOFF)))
 
