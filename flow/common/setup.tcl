@@ -104,6 +104,39 @@ proc free_test_inputs {ports {clock ""}} {
   }
 }
 
+# Setup repair may take out a port's input buffer and leave the port driving
+# logic, which the sign-off counts as an unbuffered port. Each such port gets
+# a buffer of its own again, beside its pin. Ports that every mode holds
+# constant are left as they are. Returns the ports buffered.
+proc buffer_bare_inputs {buffer_cell held_ports {dry_run 0}} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $held_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} continue
+    lappend bare [$bterm getName]
+    if {$dry_run} continue
+    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set box [$bterm getBBox]
+    set scale [[ord::get_db_block] getDefUnits]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name ${name}_port_buffer -net_name ${name}_port \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
+  }
+  if {[llength $bare]} {
+    puts "input ports buffered again: $bare"
+  }
+  return $bare
+}
+
 proc set_layout_rc {signal_layers clock_layers} {
   global rc_tcl
   source $rc_tcl

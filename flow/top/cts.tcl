@@ -309,6 +309,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin $build_dir/cts.shift.timing.rpt
+buffer_bare_inputs $driver_cell $test_ports
 
 detailed_placement
 global_connect

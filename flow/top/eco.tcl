@@ -33,6 +33,7 @@ set_cell_choices
 proc repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
   repair_shift_hold $::hold_margin $::build_dir/eco.shift.timing.rpt
+  buffer_bare_inputs $::driver_cell $::test_ports
 }
 
 run_eco_stage $build_dir/route $build_dir/eco repair_hold

@@ -34,6 +34,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin $build_dir/route.shift.timing.rpt
+buffer_bare_inputs $driver_cell $test_ports
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
