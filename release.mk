@@ -33,16 +33,41 @@ top-views: $(TOP_VIEWS)/sft_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)
 # (eco.mk): both block layouts are signed off and checked, and the hand-off
 # views are those of the changed block. Release 1.3 adds the 1.25 GHz grade
 # of release 1.2 (grade.mk), signed off, checked and handed off in folders of
-# its own.
-signoff: tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
-         tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
-         sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
-         floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
-         tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
-         eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals eco-sram-paths eco-power \
-         eco-handoff grade-signoff grade-checks grade-handoff grade-lef-compare grade-lef-compare-fault grade-paths grade-power
+# its own, and compared with release 1.2 once both are built.
+SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim \
+                 top-scan-sim-fault tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
+                 sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
+                 floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
+                 tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
+                 eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \
+                 eco-sram-paths eco-power eco-handoff
+SIGNOFF_GRADE := grade-signoff grade-checks grade-handoff
+SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault grade-paths grade-power
+
+.PHONY: signoff-first signoff-grade signoff-levels
+
+signoff: $(SIGNOFF_FIRST) $(SIGNOFF_GRADE) $(SIGNOFF_BOTH)
 	@echo "signoff: every level and check ran"
+
+signoff-first: $(SIGNOFF_FIRST)
+signoff-grade: $(SIGNOFF_GRADE)
+
+# The two grades build in folders of their own and share only the patched
+# RTL, which is made first, so they run side by side, each in a serial make
+# with its own log
+signoff-levels:
+	@mkdir -p $(BUILD)/logs
+	@$(MAKE) -j1 --no-print-directory signoff-first > $(BUILD)/logs/signoff-first.log 2>&1 & first=$$!; \
+	$(MAKE) -j1 --no-print-directory signoff-grade > $(BUILD)/logs/signoff-grade.log 2>&1; grade=$$?; \
+	wait $$first; first=$$?; \
+	grep -h '^SIGNOFF' $(BUILD)/logs/signoff-first.log $(BUILD)/logs/signoff-grade.log; \
+	if [ $$first -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-first.log; fi; \
+	if [ $$grade -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-grade.log; fi; \
+	test $$first -eq 0 -a $$grade -eq 0
 
 # Sign-off at the release bars, at which nothing may be open
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) eco-rtl
+	$(MAKE) signoff-levels SIGNOFF_FLAGS=--release
+	$(MAKE) $(SIGNOFF_BOTH) SIGNOFF_FLAGS=--release
+	@echo "release: every level and check ran"
