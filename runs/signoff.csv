@@ -42,6 +42,21 @@ sft_top,setup_slack_ns,0.058171
 sft_top,synth_cells,18526
 sft_top,timed_endpoints,21204
 sft_top,wire_length_um,366427
+sft_top_1250,bench_cycles,39717
+sft_top_1250,bench_fits_per_kcycle,500
+sft_top_1250,cell_area_um2,4280.66
+sft_top_1250,core_area_um2,96821.5
+sft_top_1250,die_area_um2,96992.2
+sft_top_1250,excepted_endpoints,3356
+sft_top_1250,exceptions,15
+sft_top_1250,hold_slack_ns,0.009362
+sft_top_1250,max_delays_ns,10.8
+sft_top_1250,period_ns,0.8
+sft_top_1250,power_mw,66.9759
+sft_top_1250,setup_slack_ns,0.016517
+sft_top_1250,synth_cells,19744
+sft_top_1250,timed_endpoints,21224
+sft_top_1250,wire_length_um,377296
 sft_top_eco,bench_cycles,36415
 sft_top_eco,bench_fits_per_kcycle,500
 sft_top_eco,cell_area_um2,4192.9
