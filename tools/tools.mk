@@ -47,6 +47,11 @@ SIM_SEED      ?= 1
 # without the cells' timing
 simulate_netlist = $(SIMULATOR) -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify
 
+# $(call simulate_observed,FILE_LIST,TOP) runs one that counts or dumps every
+# net. The simulator's own run checks are left off, because they took a
+# third of the time of such a run.
+simulate_observed = $(call simulate_netlist,$(1),$(2)) --check off
+
 EQUIVALENCE   := eqcheck --config
 EQUIV_NETLISTS := tools/equiv_netlists.sh
 EQUIV_RTL      := tools/equiv_rtl.sh
