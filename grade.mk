@@ -159,3 +159,13 @@ grade-lef-compare-fault:
 grade-power:
 	$(PYTHON) scripts/power_split.py --block sft_top_$(GRADE_FAST)=$(BUILD)/signoff/sft_top_$(GRADE_FAST) \
 	  --tile $(BUILD)/signoff/sft_tile_$(GRADE_FAST) --out $(GRADE_CHECKS)/power.rpt
+
+# ------------------------------------------------------------------------------
+# Measured power in sustained fitting
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-power-fitting
+
+grade-power-fitting:
+	$(GRADE_MAKE) power-fitting POWER_FITTING_BLOCK=$(BUILD)/sft_top_$(GRADE_FAST) \
+	  POWER_FITTING_TILE=$(BUILD)/sft_tile_$(GRADE_FAST) POWER_FITTING_DESIGN=$(BUILD)/sft_top_$(GRADE_FAST)/design.json

@@ -1,5 +1,5 @@
 # ==============================================================================
-# power.mk : SRAM chip-enable duty and the clock gate power estimate
+# power.mk : SRAM chip-enable duty, gate estimate and measured power
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -56,3 +56,65 @@ sram-duty-fault:
 	@echo "  release 1.1 as gated: $$(grep -c '^problem .*with ce_in low' $(SRAM_DUTY_OUT)/fault/duty.rpt)" \
 	  "of 10 macros clocked with ce_in low"
 	@grep -h -m 1 '^problem .*with ce_in low' $(SRAM_DUTY_OUT)/fault/duty.rpt | sed 's/^/    /'
+
+# ------------------------------------------------------------------------------
+# Measured power in the workload and in sustained fitting
+# ------------------------------------------------------------------------------
+
+# Release 1.2 by default. For another block give its folder, its tile's
+# folder and its design file, and for a speed grade also its SFT_GRADE, which
+# the functional SDC reads.
+POWER_FITTING_BLOCK        ?= $(BUILD)/sft_top_eco
+POWER_FITTING_TILE         ?= $(BUILD)/sft_tile
+POWER_FITTING_DESIGN       ?= designs/sft_top_eco.json
+POWER_FITTING_SDC          ?= constraints/sft_top.func.sdc
+POWER_FITTING_SIGNOFF      ?= $(BUILD)/signoff/$(notdir $(POWER_FITTING_BLOCK))
+POWER_FITTING_TILE_SIGNOFF ?= $(BUILD)/signoff/$(notdir $(POWER_FITTING_TILE))
+POWER_FITTING_OUT          ?= $(BUILD)/power_fitting/$(notdir $(POWER_FITTING_BLOCK))
+
+# The bench's clock is the design file's fit clock, as the sign-off runs it.
+# The analysis fails if the SDC's clk period differs from it by more than 1%.
+POWER_FITTING_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; \
+  print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' \
+  $(POWER_FITTING_DESIGN))
+
+POWER_FITTING = $(PYTHON) scripts/power_fitting.py \
+  --design $(POWER_FITTING_DESIGN) --sdc $(POWER_FITTING_SDC) \
+  --signoff $(POWER_FITTING_SIGNOFF) --tile-signoff $(POWER_FITTING_TILE_SIGNOFF) \
+  --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+  --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/fakeram_256x64.sv \
+  --model tb/models/fakeram_256x128.sv --probe tests/power/sram_duty_probe.sv \
+  --simulate '$(call simulate_observed,@FILES@,@TOP@)' --layout '$(LAYOUT)' --threads $(THREADS)
+
+.PHONY: power-fitting power-fitting-fault
+
+# The folders are read where they lie and are no prerequisites, so that the
+# target never starts a stage of the layout
+power-fitting:
+	@start=$$SECONDS; \
+	$(POWER_FITTING) --block $(POWER_FITTING_BLOCK) --tile $(POWER_FITTING_TILE) \
+	  --period-ns $(POWER_FITTING_PERIOD_NS) --out $(POWER_FITTING_OUT); \
+	echo "  power-fitting done in $$((SECONDS - start)) s"
+
+# A tile folder without its SPEF and a clock period that the SDC does not
+# give must each fail with its reason, before any simulation
+POWER_FITTING_FAULTS := $(BUILD)/power_fitting/faults
+
+power-fitting-fault:
+	@rm -rf $(POWER_FITTING_FAULTS)
+	@mkdir -p $(POWER_FITTING_FAULTS)/tile
+	@ln -s $(abspath $(POWER_FITTING_TILE))/final.v $(POWER_FITTING_FAULTS)/tile/final.v
+	@for fault in spef period; do \
+	  tile=$(POWER_FITTING_TILE); period=$(POWER_FITTING_PERIOD_NS); \
+	  case $$fault in \
+	    spef)   tile=$(POWER_FITTING_FAULTS)/tile; reason="no file $(POWER_FITTING_FAULTS)/tile/final.tt.spef" ;; \
+	    period) period=1.0; reason="clk is simulated at 1000.0 ps, the SDC gives" ;; \
+	  esac; \
+	  if $(POWER_FITTING) --block $(POWER_FITTING_BLOCK) --tile $$tile --period-ns $$period \
+	      --out $(POWER_FITTING_FAULTS)/$$fault > $(POWER_FITTING_FAULTS)/$$fault.log 2>&1; then \
+	    echo "  $$fault: the measurement passed, it missed the fault"; exit 1; \
+	  fi; \
+	  grep -q "^problem .*$$reason" $(POWER_FITTING_FAULTS)/$$fault/power_fitting.rpt || \
+	    { echo "  $$fault: failed without the reason '$$reason'"; tail -5 $(POWER_FITTING_FAULTS)/$$fault.log; exit 1; }; \
+	  echo "  $$fault: $$(grep -m1 '^problem' $(POWER_FITTING_FAULTS)/$$fault/power_fitting.rpt | sed 's/^problem *//')"; \
+	done

@@ -116,18 +116,19 @@ def prepare(arguments, bench_files, out):
     return files_path
 
 
-def simulate(arguments, files_path, out):
+def simulate(arguments, files_path, out, top=PROBE_TOP, plusargs=(), cpus=None):
     words = shlex.split(arguments.simulate)
     if "@FILES@" not in words or "@TOP@" not in words:
         sys.exit("the simulator command needs @FILES@ and @TOP@")
-    words = [str(files_path) if word == "@FILES@" else PROBE_TOP if word == "@TOP@" else word
+    words = [str(files_path) if word == "@FILES@" else top if word == "@TOP@" else word
              for word in words]
-    words += shlex.split(arguments.run)
+    words += shlex.split(arguments.run) + list(plusargs)
     (out / "simulation.cmd").write_text(shlex.join(words) + "\n")
 
     # The simulator sizes its pool of threads by the CPUs that it may run
     # on, so it is pinned to a few of them
-    cpus = sorted(os.sched_getaffinity(0))[:arguments.threads]
+    if cpus is None:
+        cpus = sorted(os.sched_getaffinity(0))[:arguments.threads]
 
     log = out / "simulation.log"
     start = time.monotonic()
