@@ -91,7 +91,8 @@ grade-designs-fast:
 # The gated netlist must clock each SRAM in exactly its enabled cycles
 grade-sram-duty: $(TOP)/final.odb
 	$(MAKE) --no-print-directory sram-duty SRAM_DUTY_NETLIST=$(TOP)/final.v SRAM_DUTY_TILE=$(TILE_VIEWS)/sft_tile.v \
-	  SRAM_DUTY_DESIGN=$(TOP)/design.json SRAM_DUTY_CLOCKING=gated SRAM_DUTY_OUT=$(CHECKS)/sram_duty
+	  SRAM_DUTY_DESIGN=$(TOP)/design.json SRAM_DUTY_CLOCKING=gated SRAM_DUTY_OUT=$(CHECKS)/sram_duty \
+	  SRAM_DUTY_RUN="+test=workload +period_ns=$(GRADE_PERIOD_NS)"
 
 # ------------------------------------------------------------------------------
 # Floorplan rules on the routed block

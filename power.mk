@@ -13,6 +13,7 @@ SRAM_DUTY_TILE     ?= $(BUILD)/sft_tile/views/sft_tile.v
 SRAM_DUTY_DESIGN   ?= designs/sft_top.json
 SRAM_DUTY_CLOCKING ?= free
 SRAM_DUTY_OUT      ?= $(BUILD)/checks/sram_duty
+SRAM_DUTY_RUN      ?= +test=workload
 
 SRAM_DUTY_LIBS     := $(PLATFORM_DIR)/lib/NLDM
 # Release 1.1 at TT on the workload run, and the share of the block's own
@@ -23,7 +24,7 @@ SRAM_DUTY_CELLS_MW ?= 6.4
 # The netlists are read where they lie and are no prerequisites, so that
 # neither target can start a stage of the layout
 SRAM_DUTY = $(PYTHON) scripts/sram_duty.py \
-  --tile-netlist $(SRAM_DUTY_TILE) --design $(SRAM_DUTY_DESIGN) \
+  --tile-netlist $(SRAM_DUTY_TILE) --design $(SRAM_DUTY_DESIGN) --run '$(SRAM_DUTY_RUN)' \
   --cell-models $(PLATFORM_DIR)/verilog/stdcell \
   --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/fakeram_256x64.sv \
   --model tb/models/fakeram_256x128.sv --probe tests/power/sram_duty_probe.sv \
