@@ -23,7 +23,8 @@ The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 of the block and of the tile (section 9). These notes describe release 1.2,
 the block of release 1.1 with a clock gate in front of each of its ten
 SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
-Release Notes, section 1). Its outline, pins, supply straps and the place of
+Release Notes, section 2). Release 1.3 adds a 1.25 GHz grade of the same
+block, which section 11 describes where it differs. Its outline, pins, supply straps and the place of
 every cell of release 1.1 are unchanged, and so are the tile and its views.
 The power, the drop, the clock arrivals and the SDC reference pins of the
 block changed and are given for release 1.2 (run 027). Figures that the
@@ -242,11 +243,35 @@ the chip enable is high or not, plus 0.13 mW of leakage, which is 3.16 mW
 per macro clocked in every cycle at 1.125 GHz. In release 1.2 each SRAM is
 clocked only in the cycles whose chip enable is high, 12.5% to 13.6% of the
 workload's cycles, and in every cycle of scan shift. The workload includes
-the template load, in which most copies are idle, so in sustained fitting,
-where each copy is enabled in about three cycles of four, the block draws
-about 77.7 mW (estimated from the same count). The SRAM figures rest on
+the template load, in which most copies are idle. The SRAM figures rest on
 the typical-only views, and the activity comes from a simulation without
 cell delays, so glitch power is left out.
+
+The chip budgets its supply by operating state, so the power was also
+measured over the bench's sustained-rate window, the 5,120 cycles from the
+last result word of the second plane to that of the last plane, in which
+every tile fits (``make power-fitting``). That measurement runs the
+workload on the final netlists of the block and of every tile and reads
+the activity of every net into a power analysis at TT with each level's
+SPEF. It was made on a build of release 1.2 equal to run 027's, and gives
+the figures below.
+
+=================  ===============  ===============
+Part               Whole workload   Sustained fitting
+=================  ===============  ===============
+eight tiles        39.21 mW         72.53 mW
+ten SRAMs          5.35 mW          23.74 mW
+spine cells        5.82 mW          9.86 mW
+block              50.38 mW         106.13 mW
+=================  ===============  ===============
+
+Over the whole workload this measurement reads 9.0 mW less than the
+sign-off's 59.37 mW. The SRAMs agree exactly. The difference lies almost
+all in the tiles, which the sign-off counts at their own run's 5.98 mW
+each, while measured in place, through a workload that spends most of its
+cycles loading templates, each draws 4.9 mW. For sustained fitting the chip
+should budget 106 mW at TT, well above the 77.7 mW that release 1.2's notes
+estimated from the SRAM duty alone.
 
 5. Clocks
 =========
@@ -678,3 +703,102 @@ The following are known and remain open after release 1.2 (run 027).
 * The block has not yet been placed in a chip. Beyond the corner trial,
   nothing across its boundary has been checked, including access to its
   pins and the chip's DRC and LVS.
+
+11. The 1.25 GHz Grade
+======================
+
+11.1 Build
+----------
+
+Release 1.3 adds a build of the block for a fit clock of 1.25 GHz
+(``sft_tile_1250`` and ``sft_top_1250``). Its function is release 1.2's,
+with the SRAM clock gates, and it is built afresh from synthesis at 0.8 ns.
+Its hand-off LEFs equal release 1.2's in outline, pins, pin shapes and
+order, layers and obstructions (``make grade-lef-compare``, no mismatch on
+either level), and its pin table is that of section 3, so it drops into the
+same place in the chip. Everything in sections 2 to 10 holds for the grade
+except the figures given here, all from run 029. The grade is not signed
+off: its sign-off stands open on the testbench's ``reset_both`` run at
+exactly 0.8 ns (ypsilanti-SFT Release Notes, section 1.5).
+
+11.2 Timing
+-----------
+
+``clk`` runs at 800 ps in ``func``. The uncertainty, derates, drivers and
+loads are those of the first grade, and the port budgets keep their values
+in ns (section 6.1), so the block's side of a strip or result path has
+400 ps or 440 ps where it had 489 ps or 529 ps. The tile's budgets stay 70%
+of the period outside the tile, which leaves the tile 240 ps. The figures
+below come from the sign-off of each level and from flat timing with the
+tiles' netlists in place.
+
+===================================  ====================  ====================
+Figure                               Release 1.2           1.25 GHz grade
+===================================  ====================  ====================
+``clk`` period in ``func``           888.9 ps              800 ps
+tile setup at SS, hold at FF         +33.5 ps, +4.5 ps     +21.3 ps, +5.9 ps
+block setup at SS, hold at FF        +51.9 ps, +7.0 ps     +16.5 ps, +9.4 ps
+flat setup at SS, hold at FF         +29.7 ps, +10.3 ps    +7.1 ps, +9.3 ps
+``clk`` mean arrival, SS             489.5 ps              490.5 ps
+``clk`` port registers, distance     11.6 ps               13.4 ps
+latest ``clk`` sink, SS (flat)       557.7 ps              546.1 ps
+``clk`` spread, SS and FF (flat)     60.6 ps, 21.0 ps      62.9 ps, 24.1 ps
+tile clock pins, spread (flat)       3.6 ps                2.6 ps
+SRAM clock pins, SS                  539.9 to 557.7 ps     517.4 to 542.1 ps
+tile insertion, latest and mean      277.1 ps, 242.9 ps    277.3 ps, 245.9 ps
+tile port registers, distance        8.7 ps                12.9 ps
+===================================  ====================  ====================
+
+The grade's SRAM clock gates come from synthesis and stand beside their
+SRAMs' clock buffers, and the clock tree brings each SRAM clock pin to the
+spine registers' target, so they arrive with the registers rather than
+after them as in release 1.2. The flat figures are from run 029, the SRAM
+pins from the block's final stage.
+
+11.3 Power and drop
+-------------------
+
+The grade's sign-off power in the workload at TT (run 029), and the
+power measured over the whole workload and in sustained fitting as in
+section 4.3 (``make grade-power-fitting``, on a working build of the grade
+made with the flow of commit cdf5f6a), are given below.
+
+=================  ================  =================  ===================
+Part               Sign-off          Measured, whole    Sustained fitting
+=================  ================  =================  ===================
+eight tiles        54.59 mW          43.79 mW           83.28 mW
+ten SRAMs          5.43 mW           5.43 mW            26.27 mW
+spine cells        6.97 mW           6.55 mW            11.14 mW
+block              66.99 mW          55.76 mW           120.69 mW
+=================  ================  =================  ===================
+
+The window of sustained fitting holds 5,115 cycles at 800 ps. The chip
+should budget 121 mW at TT for the grade in sustained fitting, against
+106 mW for release 1.2. The static drop of the grade is 0.86% in the tile
+and 1.19% in the top, 2.05% summed, which leaves the chip 0.95% of the 3%
+on VDD, against 1.25% with release 1.2.
+
+11.4 Hand-off SDC
+-----------------
+
+The grade's hand-off SDC (``build/handoff_1250``) has the same form and
+commands as the first grade's (section 6.3), with ``set clk_period 800.0``
+and the reference pins of the grade's layout, given below for each corner.
+
+=======  =====  ===========================================================  ===========================================
+Level    Clock  SS                                                           FF
+=======  =====  ===========================================================  ===========================================
+block    clk    ``u_peak_finder.u_receive.frame_errors[22]$_DFFE_PP_/CLK``   ``u_fit_ctrl.ack_data[30]$_DFFE_PP_/CLK``
+block    pclk   ``u_apb_regs.amp_gain[3]$_DFFE_PP_/CLK``                     ``u_apb_regs.tpl_word[26]$_DFFE_PP_/CLK``
+tile     clk    ``u_lanes.residual_q[19]$_DFF_P_/CLK``                       ``u_lanes.prediction_q[63]$_DFF_P_/CLK``
+=======  =====  ===========================================================  ===========================================
+
+The read-back of section 9.4 ran on the grade's views with the same
+results: every port group of the hand-off SDC agrees with the sign-off SDC
+to 0.000 ps at SS and FF in both modes, and the block's Liberty views
+differ from the flat timing of the hand-off netlist and SPEF by at most
+1.7 ps on 3,312 arcs a corner, and the tile's by at most 0.6 ps on 1,392
+arcs (run 029). The grade's tile view declares ``scan_out[3]`` the same
+signal as ``chain_out_data[43]`` inverted, because one scan chain ends on
+that output's flop. A timer then warns (STA-3792) that the next tile's two
+inputs carry one signal, and times them as two, which is pessimistic.

@@ -6,7 +6,191 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+The candidate for release 1.3 is commit cdf5f6a of this repository. It adds
+a 1.25 GHz speed grade of release 1.2, ``sft_tile_1250`` and
+``sft_top_1250``: the same function, outline and pins, built afresh from
+synthesis at a fit clock of 0.8 ns, with every other target unchanged.
+Release 1.2 stays the 1.125 GHz hand-off, and its layouts and sign-off
+figures are unchanged. Run 029 is ``make release THREADS=7`` in a fresh
+checkout of that commit, with an empty ``build/``, in which the two grades
+ran side by side. It signed off ``sft_tile`` and ``sft_top`` at the release
+bars, both SIGNOFF PASS with run 027's figures, and the grade's two levels
+without them, both SIGNOFF OPEN on the rows of ``tb/pending`` alone, and ran
+the grade's own checks and hand-off read-back. The sign-off of release 1.2's
+changed block (``sft_top_eco``), its own checks and hand-off, and the
+comparison of the grade's abstracts with that hand-off had not ended when
+the run was stopped, so release 1.3 is not yet released (run 029, and
+section 1.7).
+
+The grade is not signed off. Every timing, layout, power and logic check of
+both levels passes, but the sign-off testbench's ``reset_both`` run fails at
+exactly 0.8 ns on a tie in the locked testbench (section 1.5), so bench,
+gatesim, coverage and mutants stand open in ``tb/pending`` and the grade's
+verdict is SIGNOFF OPEN. An open item fails the release bars, so the grade
+was signed off without them.
+
+1.1 The grade
+-------------
+
+The fit clock's period is now a setting. ``constraints/grade.tcl`` gives the
+period of each grade (888.9 ps and 800 ps), both functional SDCs take it
+from there through ``SFT_GRADE``, and every other figure of the constraints
+is derived from it as before. The port budgets of the block keep their
+values in ns, as the chip keeps its own delays at the ports, and the tile's
+budgets stay 70% of the period outside the tile. ``make GRADE=1250`` builds
+the levels in folders of their own (``build/sft_tile_1250``,
+``build/sft_top_1250``), and ``grade.mk`` runs the grade's build, sign-off,
+checks and hand-off in a make of its own. The sign-off configurations of the
+grade include the locked limits of the grade and share the rest of each
+level's configuration with the first grade.
+
+The block is synthesized from release 1.2's patched RTL, so its ten SRAM
+clock gates come from synthesis. The block's clock tree now handles such a
+gate: the gate stands beside its SRAM's clock buffer, takes the tree net one
+level above the nearest leaf, and is brought to the spine registers' target
+by delay buffers, so the SRAM clock pins are balanced with the rest of
+``clk``.
+
+1.2 Closure
+-----------
+
+Release 1.2's routed layouts, timed at 0.8 ns, missed setup by 59.2 ps in
+the tile (the lane and update registers) and by 39.9 ps in the block (the
+port paths, the SRAM gate enables, the receiver's counters and the
+collector's banks). Synthesis and repair at the new period closed every
+class without a change of the RTL. Three changes were needed after the
+first build, each justified by its paths (run 028):
+
+=========================================  =================================================
+Change                                     Reason
+=========================================  =================================================
+spine's clock target 25 ps later at the    the routed spine came 26 ps ahead of the tiles'
+grade (``spine_clock_offset``)             port registers, which cost the block's port
+                                           paths 20 ps in flat timing (-4.0 ps setup,
+                                           -3.7 ps hold)
+ECO stage times each mode and corner in a  with both corners loaded the port budgets took
+run of its own                             the slow corner's reference pin, so the stage
+                                           read +4.5 ps of tile hold where the sign-off read
+                                           -0.4 ps
+ECO setup repair 5 ps past zero            the block's planted fault was left at -0.04 ps
+=========================================  =================================================
+
+Releases 1.1 and 1.2 rebuilt to the same final DEFs with the changed flow.
+
+The grade's figures from run 029 are given below against the limits, which
+are those of release 1.2 but for the period.
+
+===============================  ===========================  =====================================
+Target                           Limit                        1.25 GHz grade, run 029
+===============================  ===========================  =====================================
+Fit clock, setup at SS           800 ps                       tile +21.3 ps, block +16.5 ps slack
+Hold at FF                       0 ps                         tile +5.9 ps, block +9.4 ps slack
+Flat timing across the levels    setup and hold met           setup +7.1 ps, hold +9.3 ps
+Scan shift at 100 MHz            setup and hold met           setup +2.78 ns tile, +5.34 ns block
+Throughput                       500 fits per 1,000 clk       500
+Template loop                    at most 16 cycles            15 cycles, the RTL of release 1.2
+Tile utilization (routed)        58% within 2 points          59.9%
+SLVT share of cells              at most 28%                  tile 12.4%, block 15.0%
+Tile clock insertion             at most 350 ps               277.3 ps latest, 245.9 ps mean
+Tile port-register arrivals      within 40 ps                 12.9 ps
+Block insertion delay            at most 595 ps               546.1 ps
+Skew                             80 ps tile, 100 ps block     32.7 ps tile, 62.9 ps block
+Static IR drop                   1% tile, 2% top, 3% block    tile 0.86%, top 1.19%, sum 2.05%
+Tile views against extraction    within 5 ps                  0.6 ps worst arc
+===============================  ===========================  =====================================
+
+The outline, channels, layers and keep-out are release 1.2's, and the
+floorplan check of both routed levels passed.
+
+1.3 Outline and pins against release 1.2
+----------------------------------------
+
+``make grade-lef-compare`` compares the grade's hand-off LEF of each level
+with release 1.2's (``scripts/compare_lef.py``): outline, every pin's
+layer, shapes and order, obstructions and layers. Both levels agree with no
+mismatch (351 tile pins and 313 block pins). In run 029 the grade's
+hand-off LEFs were compared with those of release 1.2 from the working
+build of the same commit, since the run's own release 1.2 hand-off had not
+been written when it was stopped. The check failed on a tile pin
+moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
+integration notes, held to the hand-off views, is unchanged.
+
+1.4 Power
+---------
+
+Before the grade's first sign-off run, its power was estimated from release
+1.2's split, with the dynamic part scaled by 1.25/1.125 and the leakage at
+TT taken from the grade's first layouts: 65.9 mW. The sign-off measured
+66.99 mW (tiles 8 x 6.82 mW, SRAMs 5.43 mW, spine cells 6.97 mW), so
+the estimate fell short by 1.1 mW (1.7%), mostly in the tiles, whose repair added
+cells. The drop summed over tile and top is 2.05%, within the 3% of the
+specification (``make grade-power``).
+
+``make power-fitting`` now measures the block's power over the whole
+workload and over the bench's sustained-rate window, from the activity of
+the final netlists of the block and of every tile (ypsilanti-SFT
+Integration Notes, sections 4.3 and 11.3). In sustained fitting release 1.2
+draws 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release
+1.2's notes estimated.
+
+1.5 The reset sweep at 0.8 ns
+-----------------------------
+
+The testbench's ``reset_both`` run sweeps the start of a reset over a
+template read in steps of one clk period. At exactly 0.8 ns the offsets of
+20 and 40 ns fall on a pclk edge, so ``presetn`` falls in the time step of
+the edge at which the bench's APB master abandons the read, and the access
+ends at the very time the reset starts. The bench accepts an abandoned
+read only when it ended after the reset started, so it fails four of its
+300 points. The RTL abandons the read as specified. The run passes at
+0.8001 ns and at 0.8889 ns. The bench is locked, so the run stays at 0.8 ns,
+and its misses stand in ``tb/pending`` for the grade's configurations only.
+
+1.6 New checks
+--------------
+
+Each check below is part of ``make signoff`` unless marked, and each was
+seen to fail on the input given.
+
+================================  ======================================  ======================================
+Check                             Result in run 029                       Seen to fail on
+================================  ======================================  ======================================
+abstracts against release 1.2     0 mismatches on both levels             a tile pin moved by one pitch
+path classes                      every class of the grade positive       a table without its header, an
+                                                                          unparsed slack
+summed drop                       2.05%, within 3%                        a tile drop of 2.5%
+grade's design description        period of the limits and of the         the 1.125 GHz limits against the
+                                  constraints agree                       1.25 GHz grade
+measured power (after run 029)    section 1.4                             a tile without SPEF, a period the
+                                                                          SDC does not give
+================================  ======================================  ======================================
+
+Every own check of the first grade's layouts also ran on the grade's:
+scan shift through the 13 chains and its broken chain, flat timing and its
+two faults, the views against extraction and their fault, the floorplan
+checks, the final-stage and ECO faults, the chip-enable duty count of the
+gated netlist, and the hand-off read-back with its faults.
+
+1.7 Open items added
+--------------------
+
+* Run 029 was stopped before the sign-off of release 1.2's changed block,
+  its own checks and hand-off, and the comparison of both grades'
+  abstracts and paths within the run ended. Those of the working build of
+  the same commit passed (run 028). Release 1.3 needs one whole run.
+* The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
+  which the locked testbench fails on a tie (section 1.5).
+* The sustained-fitting power is a measurement of the project's own, with
+  the tiles' activity in place, while the sign-off counts each tile at its
+  own run's power. Over the whole workload the two differ by about 15%,
+  almost all in the tiles.
+* The grade's SRAM figures rest on the same typical-only views as release
+  1.2's.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit 6fa7583 of this repository. It is the block of
@@ -21,7 +205,7 @@ layouts, and built and read back the hand-off views of the changed block.
 All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
 release 1.0 (commit 9213fd8) stay buildable from their commits.
 
-1.1 The change
+2.1 The change
 --------------
 
 The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
@@ -63,7 +247,7 @@ The flow scripts and constraints of release 1.1 did not change, and make
 rebuilds release 1.1's routed block as before. The block's repair and final
 stages run unchanged in the change's own folder (``build/sft_top_eco``).
 
-1.2 Clock arrival at the SRAMs
+2.2 Clock arrival at the SRAMs
 ------------------------------
 
 The tap point of each gate was chosen to keep the SRAM clock arrivals near
@@ -87,7 +271,7 @@ tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
 change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
 FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 
-1.3 Paths through the gates
+2.3 Paths through the gates
 ---------------------------
 
 Every path that the gates touch was read in both layouts
@@ -124,7 +308,7 @@ from ``u_fit_ctrl.tpl_select``, is now the block's worst setup path at SS
 (51.9 ps in the sign-off, against 58.2 ps on another path in release 1.1).
 No path needed repair, and no target or budget was relaxed.
 
-1.4 Sign-off of the change
+2.4 Sign-off of the change
 --------------------------
 
 ``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
@@ -136,7 +320,7 @@ ten cells to the tree, and the routing layers M1 to M7 because the changed
 nets are routed again. The design's RTL is the patched copy, and
 ``files.synth`` is its synthesized netlist, so the equivalence check proves
 the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
-61.7 mW (section 1.5). The figures of the frozen check in run 027 are given
+61.7 mW (section 2.5). The figures of the frozen check in run 027 are given
 below.
 
 ============================  ======
@@ -152,7 +336,7 @@ nets rerouted                 44
 The sign-off counts 44 rerouted nets against the stage's 35, because it
 also counts nets whose wires the router moved beside the changed ones.
 
-1.5 Power
+2.5 Power
 ---------
 
 Each SRAM's chip-enable duty in the workload was counted on release 1.1's
@@ -181,13 +365,13 @@ its worst point lies in a tile in both layouts. The workload run includes
 the template load, in which the copies are written in turn. Over the run's
 measured part of sustained fitting alone, the same count estimates 77.7 mW.
 
-1.6 New checks
+2.6 New checks
 --------------
 
 Each check below is part of ``make signoff``, and those marked CI also of
 ``make ci``. Each was seen to fail on the input given, except the
 four-state check, for which no fault was planted. The path table joined
-``make signoff`` after commit 6fa7583 (section 1.3).
+``make signoff`` after commit 6fa7583 (section 2.3).
 
 ===============================  ======================================  ======================================
 Check                            Result in run 027                       Seen to fail on
@@ -199,8 +383,8 @@ duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release
                                  none with the chip enable low           clocked over 31,000 times with its
                                                                          enable low
 four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
-SRAM clock arrivals              table of section 1.2                    a table without ten SRAMs
-SRAM paths                       table of section 1.3, no negative       a negative slack
+SRAM clock arrivals              table of section 2.2                    a table without ten SRAMs
+SRAM paths                       table of section 2.3, no negative       a negative slack
                                  slack
 ===============================  ======================================  ======================================
 
@@ -209,7 +393,7 @@ The checks of the block layout ran on the changed block as on release
 flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
 floorplan check of the routed block, the hand-off read-back and its faults.
 
-1.7 Hand-off files against release 1.1
+2.7 Hand-off files against release 1.1
 --------------------------------------
 
 Each of the 31 hand-off files of run 027 was compared with that of run 026,
@@ -235,7 +419,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 ``RELEASE``                     release 1.2
 ==============================  ======================================================
 
-1.8 Open items added
+2.8 Open items added
 --------------------
 
 * The SRAM clock checker runs in a testbench top of its own, because the
@@ -251,7 +435,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 * The power goal rests on the whole workload run, whose template load keeps
   most SRAMs disabled. In sustained fitting the block draws more.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -264,7 +448,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-2.1 Changes in the views
+3.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -288,11 +472,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 2.3 checked it. The SDC is written per
+stated because the trial of section 3.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-2.2 What did not change
+3.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -300,7 +484,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-2.3 New checks
+3.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -328,7 +512,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-2.4 Open items added
+3.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -341,7 +525,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -354,7 +538,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-4. Deliverables
+5. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -377,6 +561,9 @@ engineering change of 1.2   ``eco/`` (patches of the RTL and testbench),
                             ``flow/top/eco_sram_gates.tcl``,
                             ``signoff/sft_top_eco.toml``,
                             ``designs/sft_top_eco.json``
+1.25 GHz grade of 1.3       ``constraints/grade.tcl``, ``grade.mk``,
+                            ``lef_compare.mk``, ``signoff/sft_*_1250.toml``,
+                            ``signoff/*.shared.toml``, ``tb/pending``
 test inputs of the trial    ``tests/cases/monitor_standin.lef``,
                             ``tests/cases/corner_trial.v``
 specification and notes     ``doc/``: plan, interface, algorithm, model, design
@@ -388,7 +575,7 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-5. Targets
+6. Targets
 ==========
 
 The targets of the specification are given below against the figures of
@@ -429,7 +616,7 @@ Power of the change (goal)       at most 61.7 mW              59.37 mW in the wo
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-6. Estimates
+7. Estimates
 ============
 
 The following figures are estimates, for the reasons given.
@@ -452,12 +639,12 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-7. Not checked
+8. Not checked
 ==============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
 and 1.2 except where an item says otherwise. The block of release 1.2 was
-checked as that of release 1.1, with the checks of section 1.6 added.
+checked as that of release 1.1, with the checks of section 2.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -475,7 +662,7 @@ checked as that of release 1.1, with the checks of section 1.6 added.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 2.3), not by a sign-off in MX.
+  placement in a chip (section 3.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -490,12 +677,12 @@ checked as that of release 1.1, with the checks of section 1.6 added.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-8. Known weaknesses
+9. Known weaknesses
 ===================
 
 The following stay open after releases 1.0 to 1.2. None of them is a
 failing check. Those that releases 1.2 and 1.1 added are listed in sections
-1.8 and 2.4.
+2.8 and 3.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -513,8 +700,8 @@ failing check. Those that releases 1.2 and 1.1 added are listed in sections
   functional change through the stages after routing (the gate stage, then
   the repair and final stages), with no timing repair needed.
 
-9. Hand-off read-back
-=====================
+10. Hand-off read-back
+======================
 
 ``make handoff-check`` read the views of the release back as an integrator
 would (ypsilanti-SFT Integration Notes, section 9.4), with the results
