@@ -44,7 +44,9 @@ same build folder (``make grade-checks grade-handoff``, log
 
 The run was stopped when this record was written, to land the release
 candidate within the session's time. The first grade's make was then in the
-sign-off of ``sft_top_eco`` (its frozen check had passed, 8 of 8 items).
+sign-off of ``sft_top_eco``, in which every check that had ended passed
+(frozen 8 of 8, slack, power, routing, ir and the rest) and only the DRC
+was still running.
 ``eco-views``, ``eco-checks``, the duty counts, the SRAM arrivals and paths,
 ``eco-power`` and ``eco-handoff`` had not run, and with them neither had
 ``grade-lef-compare``, which needs that hand-off. ``grade-paths`` and
