@@ -45,8 +45,8 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(GRADE_TABLE)
 # again on a change of content, and never on a change of date alone.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # $(call run_logged,LOG,COMMAND) keeps the whole log and shows its tail on a

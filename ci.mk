@@ -9,8 +9,43 @@ LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco ci-grade \
         tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
 
-ci: ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco ci-grade
+ci: ci-model
+	$(MAKE) --no-print-directory eco-rtl grade-designs-fast
+	$(MAKE) --no-print-directory ci-parts
 	@echo "ci: every check passed"
+
+# The checks fall into three parts that share no build folder: the
+# simulations and sign-off's function groups, the layout of release 1.1 and
+# 1.2 with its checks, and the grade. Each part runs in a serial make of its
+# own, with its own log, and the threads are split so that the three use the
+# machine's 15 cores. The patched RTL and the grade's design descriptions,
+# which more than one part reads, are made before.
+CI_PARTS              := function layout grade
+CI_PART.function      := ci-sim ci-function eco-bench eco-xcheck eco-tb-sram-clock eco-tb-fault
+CI_PART.layout        := ci-tile ci-top ci-early ci-handoff eco-rtl-check top-eco-sram eco-floorplan-check \
+                         sram-duty sram-duty-eco sram-duty-fault
+CI_PART.grade         := ci-grade
+CI_THREADS.function   ?= 7
+CI_THREADS.layout     ?= 5
+CI_THREADS.grade      ?= 3
+
+.PHONY: ci-parts $(addprefix ci-part-,$(CI_PARTS))
+
+$(foreach part,$(CI_PARTS),$(eval ci-part-$(part): $(CI_PART.$(part))))
+
+# Every part runs to its end; the logs are shown in full once all have
+# ended, and a part that failed fails CI
+ci-parts:
+	@mkdir -p $(BUILD)/logs
+	@$(foreach part,$(CI_PARTS),start=$$SECONDS; \
+	  { status=0; $(MAKE) -j1 --no-print-directory ci-part-$(part) THREADS=$(CI_THREADS.$(part)) \
+	      > $(BUILD)/logs/ci-$(part).log 2>&1 || status=$$?; \
+	    echo "ci-$(part): exit $$status after $$((SECONDS - start)) s" >> $(BUILD)/logs/ci-$(part).log; \
+	    exit $$status; } & pid_$(part)=$$!;) \
+	failed=""; \
+	$(foreach part,$(CI_PARTS),wait $$pid_$(part) || failed="$$failed $(part)";) \
+	for part in $(CI_PARTS); do echo "==== ci-$$part"; cat $(BUILD)/logs/ci-$$part.log; done; \
+	if [ -n "$$failed" ]; then echo "ci: failed part(s):$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Model and cases
