@@ -24,11 +24,12 @@ of the block and of the tile (section 9). These notes describe release 1.2,
 the block of release 1.1 with a clock gate in front of each of its ten
 SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
 Release Notes, section 2). Release 1.3 adds a 1.25 GHz grade of the same
-block, which section 11 describes where it differs. Its outline, pins, supply straps and the place of
-every cell of release 1.1 are unchanged, and so are the tile and its views.
-The power, the drop, the clock arrivals and the SDC reference pins of the
-block changed and are given for release 1.2 (run 027). Figures that the
-change did not move name the run of release 1.0 or 1.1 that made them.
+block, which section 11 describes where it differs. Its outline, pins,
+supply straps and the place of every cell of release 1.1 are unchanged, and
+so are the tile and its views. The power, the drop, the clock arrivals and
+the SDC reference pins of the block changed and are given for release 1.2
+(run 027). Figures that the change did not move name the run of release 1.0
+or 1.1 that made them.
 
 2. Outline and placement
 ========================
@@ -191,11 +192,11 @@ section 3 with the offsets of their centre lines. The M8 straps of the mesh
 lie inside the block under the obstruction of the LEF and carry no pins.
 
 Each VDD strap stands east of a VSS strap with a gap of 2.0 um, and the
-pairs repeat every 21.6 um. The straps stop 0.261 um inside the south and north edges and can
-only be reached from above. The chip's grid must connect every M9 strap of
-each net from above, through V9 to a chip mesh or to bumps. The drop of
-section 4.2 assumes an ideal supply on all 29 straps, so a strap left
-unconnected raises the drop above those figures.
+pairs repeat every 21.6 um. The straps stop 0.261 um inside the south and
+north edges and can only be reached from above. The chip's grid must connect
+every M9 strap of each net from above, through V9 to a chip mesh or to
+bumps. The drop of section 4.2 assumes an ideal supply on all 29 straps, so
+a strap left unconnected raises the drop above those figures.
 
 4.2 Static drop
 ---------------
@@ -460,18 +461,19 @@ tile     clk    ``g_context[3].u_context.g_group[0].pred_q[40]``      ``g_contex
 No one register lies near the mean at every corner. The register that comes
 nearest at SS, TT and FF together is 0.34 ps from the mean of the block's
 ``clk`` at SS, and a budget also counts from the late or early arrival of
-its register, which differ between registers of the same mean by up to
-about 2.5 ps. One SDC for all corners would therefore move the port slacks by up to
-1.3 ps against the sign-off, and the hand-off SDC is written for each corner
-instead. The TT files serve power and the checks of the typical corner.
+its register, which differ between registers of the same mean by up to about
+2.5 ps. One SDC for all corners would therefore move the port slacks by up
+to 1.3 ps against the sign-off, and the hand-off SDC is written for each
+corner instead. The TT files serve power and the checks of the typical
+corner.
 
 The read-back of section 9.4 times the hand-off netlist and SPEF of each
 level with each hand-off SDC, in a session that refuses every ``source`` and
 holds no procedure of the sign-off's SDC library, and compares the worst
 setup and hold slack of each port group with those of the sign-off SDC on
 the same files. At SS and FF, in both modes, every group agrees to 0.000 ps
-(runs 026 and 027). The SDC states its times in ps, the time unit of the ASAP7 Liberty
-files.
+(runs 026 and 027). The SDC states its times in ps, the time unit of the
+ASAP7 Liberty files.
 
 7. Resets
 =========

@@ -135,9 +135,9 @@ release has passed the synchronizer. For ``presetn`` that cycle is exact.
 Counting the rising edges of ``pclk`` from the release, the register file
 leaves reset at the second edge, so ``pready`` is low up to that edge and an
 access that is waiting when ``presetn`` is released ends at the third edge,
-with ``pready`` high in the cycle before it. The first APB access that needs the
-``clk`` domain after ``rst_n`` ends is refused with ``pslverr`` until the
-status of section 4.1 shows the domain out of reset (two ``pclk`` cycles
+with ``pready`` high in the cycle before it. The first APB access that needs
+the ``clk`` domain after ``rst_n`` ends is refused with ``pslverr`` until
+the status of section 4.1 shows the domain out of reset (two ``pclk`` cycles
 after the ``clk`` domain leaves reset).
 
 5. Strip input

@@ -124,10 +124,10 @@ integration notes, held to the hand-off views, is unchanged.
 Before the grade's first sign-off run, its power was estimated from release
 1.2's split, with the dynamic part scaled by 1.25/1.125 and the leakage at
 TT taken from the grade's first layouts: 65.9 mW. The sign-off measured
-66.99 mW (tiles 8 x 6.82 mW, SRAMs 5.43 mW, spine cells 6.97 mW), so
-the estimate fell short by 1.1 mW (1.7%), mostly in the tiles, whose repair added
-cells. The drop summed over tile and top is 2.05%, within the 3% of the
-specification (``make grade-power``).
+66.99 mW (tiles 8 x 6.82 mW, SRAMs 5.43 mW, spine cells 6.97 mW), so the
+estimate fell short by 1.1 mW (1.7%), mostly in the tiles, whose repair
+added cells. The drop summed over tile and top is 2.05%, within the 3% of
+the specification (``make grade-power``).
 
 ``make power-fitting`` now measures the block's power over the whole
 workload and over the bench's sustained-rate window, from the activity of
@@ -303,10 +303,11 @@ clock latency and carry no hold check, so it does not move. Their hold
 figures are those of the ``clk`` paths, the tiles' template addresses and
 the strip buffers' write data. Each gate's enable has the clock-gating check
 of the ICG's Liberty view against the gate's own clock, which arrives ahead
-of the SRAM's by the delays of the gate and the SRAM buffer. The enable of template copy 0's gate,
-from ``u_fit_ctrl.tpl_select``, is now the block's worst setup path at SS
-(51.9 ps in the sign-off, against 58.2 ps on another path in release 1.1).
-No path needed repair, and no target or budget was relaxed.
+of the SRAM's by the delays of the gate and the SRAM buffer. The enable of
+template copy 0's gate, from ``u_fit_ctrl.tpl_select``, is now the block's
+worst setup path at SS (51.9 ps in the sign-off, against 58.2 ps on another
+path in release 1.1). No path needed repair, and no target or budget was
+relaxed.
 
 2.4 Sign-off of the change
 --------------------------

@@ -66,12 +66,12 @@ release are known.
 ===================
 
 The bench cuts the beats of each case into planes by the framing rules of
-the ypsilanti-SFT Interface Specification, section 5.2, and checks that ``results.hex``
-holds one header and the announced cluster words for each of them, with the
-framing error bit that the beats imply. A plane is expected as soon as its
-beat 0 is taken, with the next sequence number. Because a plane's result
-words depend only on its own beats, the bench can send planes in any order
-and replace the sequence number of the header.
+the ypsilanti-SFT Interface Specification, section 5.2, and checks that
+``results.hex`` holds one header and the announced cluster words for each of
+them, with the framing error bit that the beats imply. A plane is expected
+as soon as its beat 0 is taken, with the next sequence number. Because a
+plane's result words depend only on its own beats, the bench can send planes
+in any order and replace the sequence number of the header.
 
 When ``rst_n`` is asserted, every plane whose results have not all arrived is
 dropped from the expected list and the sequence number restarts at 0. If
@@ -199,10 +199,10 @@ Run              Case                Adds
 ===============  ==================  =====================================================================
 
 The ``pslverr`` cases of run ``apb`` are a write to each read-only register,
-reads and writes of unmapped and unaligned addresses, configuration writes while run is
-set, while ``active`` is set, while ``idle`` is clear, in the access that
-directly follows the write that sets run, and template and counter accesses while the
-``clk`` domain is in reset.
+reads and writes of unmapped and unaligned addresses, configuration writes
+while run is set, while ``active`` is set, while ``idle`` is clear, in the
+access that directly follows the write that sets run, and template and
+counter accesses while the ``clk`` domain is in reset.
 
 The workload figure is 1,000 times the windows of the planes after the first
 two, from their header words, divided by the ``clk`` cycles from the
