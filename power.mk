@@ -72,6 +72,9 @@ POWER_FITTING_SDC          ?= constraints/sft_top.func.sdc
 POWER_FITTING_SIGNOFF      ?= $(BUILD)/signoff/$(notdir $(POWER_FITTING_BLOCK))
 POWER_FITTING_TILE_SIGNOFF ?= $(BUILD)/signoff/$(notdir $(POWER_FITTING_TILE))
 POWER_FITTING_OUT          ?= $(BUILD)/power_fitting/$(notdir $(POWER_FITTING_BLOCK))
+# The workload run as the design file names it: a speed grade's bench runs
+# carry the grade's period
+POWER_FITTING_RUN          ?= +test=workload$(if $(GRADE_SUFFIX), +period_ns=$(GRADE_PERIOD_NS))
 
 # The bench's clock is the design file's fit clock, as the sign-off runs it.
 # The analysis fails if the SDC's clk period differs from it by more than 1%.
@@ -80,7 +83,7 @@ POWER_FITTING_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; \
   $(POWER_FITTING_DESIGN))
 
 POWER_FITTING = $(PYTHON) scripts/power_fitting.py \
-  --design $(POWER_FITTING_DESIGN) --sdc $(POWER_FITTING_SDC) \
+  --design $(POWER_FITTING_DESIGN) --run '$(POWER_FITTING_RUN)' --sdc $(POWER_FITTING_SDC) \
   --signoff $(POWER_FITTING_SIGNOFF) --tile-signoff $(POWER_FITTING_TILE_SIGNOFF) \
   --cell-models $(PLATFORM_DIR)/verilog/stdcell \
   --model tb/models/ICGx1_ASAP7_75t_R.sv --model tb/models/fakeram_256x64.sv \

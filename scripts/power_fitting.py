@@ -271,12 +271,31 @@ def plan_runs(tiles, tile_nets, nets, threads):
 # Steps
 # ==============================================================================
 
+def run_words(arguments):
+    """The bench run's plusargs without its period, which the simulations set."""
+    return " ".join(word for word in shlex.split(arguments.run) if not word.startswith("+period_ns="))
+
+
+def check_run_period(arguments):
+    """A run that names its own period must name the simulated one."""
+    for word in shlex.split(arguments.run):
+        if word.startswith("+period_ns="):
+            value = word.split("=", 1)[1]
+            try:
+                same = abs(float(value) - arguments.period_ns) < 1e-9
+            except ValueError:
+                same = False
+            if not same:
+                raise Failure(f"the run '{arguments.run}' sets a period of {value} ns, "
+                              f"the simulation {arguments.period_ns} ns")
+
+
 def run_simulations(arguments, bench_files, out, tiles, tile_nets, nets):
     settings = argparse.Namespace(
         netlist=str(pathlib.Path(arguments.block) / "final.v"),
         tile_netlist=str(pathlib.Path(arguments.tile) / "final.v"),
         cell_models=arguments.cell_models, model=arguments.model, probe=arguments.probe,
-        simulate=arguments.simulate, run=arguments.run, timeout=arguments.timeout, threads=1)
+        simulate=arguments.simulate, run=run_words(arguments), timeout=arguments.timeout, threads=1)
     base_files = sram_duty.prepare(settings, bench_files, out).read_text()
 
     runs = []
@@ -507,7 +526,7 @@ def heading(arguments):
         "",
         f"block       {arguments.block}, final.v and final.tt.spef",
         f"tile        {arguments.tile}, final.v and final.tt.spef in every tile instance",
-        f"run         {arguments.run} +period_ns={arguments.period_ns}, bench of {arguments.design}",
+        f"run         {run_words(arguments)} +period_ns={arguments.period_ns}, bench of {arguments.design}",
         f"constraints {arguments.sdc}",
     ]
 
@@ -532,6 +551,7 @@ def main():
 
     try:
         bench_files = sram_duty.read_bench(arguments)
+        check_run_period(arguments)
         block_netlist = pathlib.Path(arguments.block) / "final.v"
         tile_netlist = pathlib.Path(arguments.tile) / "final.v"
         for path in [block_netlist, tile_netlist, pathlib.Path(arguments.block) / "final.tt.spef",
