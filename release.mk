@@ -56,13 +56,13 @@ signoff-grade: $(SIGNOFF_GRADE)
 
 # The two grades build in folders of their own and share only the patched
 # RTL, which is made first, so they run side by side, each in a serial make
-# with its own log
+# with its own log. Each waits for the other, whichever fails.
 signoff-levels:
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) -j1 --no-print-directory signoff-first > $(BUILD)/logs/signoff-first.log 2>&1 & first=$$!; \
-	$(MAKE) -j1 --no-print-directory signoff-grade > $(BUILD)/logs/signoff-grade.log 2>&1; grade=$$?; \
-	wait $$first; first=$$?; \
-	grep -h '^SIGNOFF' $(BUILD)/logs/signoff-first.log $(BUILD)/logs/signoff-grade.log; \
+	grade=0; $(MAKE) -j1 --no-print-directory signoff-grade > $(BUILD)/logs/signoff-grade.log 2>&1 || grade=$$?; \
+	wait $$first && first=0 || first=$$?; \
+	grep -h '^SIGNOFF' $(BUILD)/logs/signoff-first.log $(BUILD)/logs/signoff-grade.log || true; \
 	if [ $$first -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-first.log; fi; \
 	if [ $$grade -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-grade.log; fi; \
 	test $$first -eq 0 -a $$grade -eq 0
