@@ -254,8 +254,9 @@ last result word of the second plane to that of the last plane, in which
 every tile fits (``make power-fitting``). That measurement runs the
 workload on the final netlists of the block and of every tile and reads
 the activity of every net into a power analysis at TT with each level's
-SPEF. It was made on a build of release 1.2 equal to run 027's, and gives
-the figures below.
+SPEF. ``make release`` runs it on the signed-off layouts, and run 030
+gave the figures below, equal to those of an earlier build of release 1.2
+equal to run 027's.
 
 =================  ===============  ===============
 Part               Whole workload   Sustained fitting
@@ -719,9 +720,10 @@ Its hand-off LEFs equal release 1.2's in outline, pins, pin shapes and
 order, layers and obstructions (``make grade-lef-compare``, no mismatch on
 either level), and its pin table is that of section 3, so it drops into the
 same place in the chip. Everything in sections 2 to 10 holds for the grade
-except the figures given here, all from run 029. The grade is not signed
-off: its sign-off stands open on the testbench's ``reset_both`` run at
-exactly 0.8 ns (ypsilanti-SFT Release Notes, section 1.5).
+except the figures given here, all from run 030, which gave the same as run
+029. The grade is not signed off: its sign-off stands open on the
+testbench's ``reset_both`` run at exactly 0.8 ns (ypsilanti-SFT Release
+Notes, section 1.5).
 
 11.2 Timing
 -----------
@@ -754,24 +756,23 @@ tile port registers, distance        8.7 ps                12.9 ps
 The grade's SRAM clock gates come from synthesis and stand beside their
 SRAMs' clock buffers, and the clock tree brings each SRAM clock pin to the
 spine registers' target, so they arrive with the registers rather than
-after them as in release 1.2. The flat figures are from run 029, the SRAM
+after them as in release 1.2. The flat figures are from run 030, the SRAM
 pins from the block's final stage.
 
 11.3 Power and drop
 -------------------
 
-The grade's sign-off power in the workload at TT (run 029), and the
-power measured over the whole workload and in sustained fitting as in
-section 4.3 (``make grade-power-fitting``, on a working build of the grade
-made with the flow of commit cdf5f6a), are given below.
+The grade's sign-off power in the workload at TT, and the power measured
+over the whole workload and in sustained fitting as in section 4.3 (``make
+grade-power-fitting``), all from run 030, are given below.
 
 =================  ================  =================  ===================
 Part               Sign-off          Measured, whole    Sustained fitting
 =================  ================  =================  ===================
 eight tiles        54.59 mW          43.79 mW           83.28 mW
 ten SRAMs          5.43 mW           5.43 mW            26.27 mW
-spine cells        6.97 mW           6.55 mW            11.14 mW
-block              66.99 mW          55.76 mW           120.69 mW
+spine cells        6.97 mW           6.56 mW            11.10 mW
+block              66.99 mW          55.77 mW           120.65 mW
 =================  ================  =================  ===================
 
 The window of sustained fitting holds 5,115 cycles at 800 ps. The chip
@@ -800,7 +801,7 @@ results: every port group of the hand-off SDC agrees with the sign-off SDC
 to 0.000 ps at SS and FF in both modes, and the block's Liberty views
 differ from the flat timing of the hand-off netlist and SPEF by at most
 1.7 ps on 3,312 arcs a corner, and the tile's by at most 0.6 ps on 1,392
-arcs (run 029). The grade's tile view declares ``scan_out[3]`` the same
+arcs (run 030). The grade's tile view declares ``scan_out[3]`` the same
 signal as ``chain_out_data[43]`` inverted, because one scan chain ends on
 that output's flop. A timer then warns (STA-3792) that the next tile's two
 inputs carry one signal, and times them as two, which is pessimistic.

@@ -9,21 +9,24 @@ ypsilanti-SFT Release Notes
 1. Release 1.3
 ==============
 
-The candidate for release 1.3 is commit cdf5f6a of this repository. It adds
+The candidate for release 1.3 is commit f597871 of this repository. It adds
 a 1.25 GHz speed grade of release 1.2, ``sft_tile_1250`` and
 ``sft_top_1250``: the same function, outline and pins, built afresh from
 synthesis at a fit clock of 0.8 ns, with every other target unchanged.
 Release 1.2 stays the 1.125 GHz hand-off, and its layouts and sign-off
-figures are unchanged. Run 029 is ``make release THREADS=7`` in a fresh
-checkout of that commit, with an empty ``build/``, in which the two grades
-ran side by side. It signed off ``sft_tile`` and ``sft_top`` at the release
-bars, both SIGNOFF PASS with run 027's figures, and the grade's two levels
-without them, both SIGNOFF OPEN on the rows of ``tb/pending`` alone, and ran
-the grade's own checks and hand-off read-back. The sign-off of release 1.2's
-changed block (``sft_top_eco``), its own checks and hand-off, and the
-comparison of the grade's abstracts with that hand-off had not ended when
-the run was stopped, so release 1.3 is not yet released (run 029, and
-section 1.7).
+figures are unchanged. Run 030 is ``make release THREADS=7`` in a fresh
+checkout, with an empty ``build/``, in which the two grades ran side by
+side. It signed off ``sft_tile``, ``sft_top`` and ``sft_top_eco`` at the
+release bars, all three SIGNOFF PASS with run 027's figures, and the
+grade's two levels without them, both SIGNOFF OPEN on the rows of
+``tb/pending`` alone, with run 029's figures. It ran every own check on the
+layouts of both grades, measured both blocks' power in sustained fitting,
+built and read back both hand-offs, and compared the grade's abstracts with
+release 1.2's. The run started at commit 7f33d72 and stopped once, in the
+grade's power measurement, whose run name lacked the grade's period; the
+rest of the grade's half and the targets after both halves were run in the
+same build at commits 05197f0 and f597871, which change nothing that the
+run built (run 030, and section 1.7).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
@@ -80,11 +83,11 @@ ECO setup repair 5 ps past zero            the block's planted fault was left at
 
 Releases 1.1 and 1.2 rebuilt to the same final DEFs with the changed flow.
 
-The grade's figures from run 029 are given below against the limits, which
+The grade's figures from run 030 are given below against the limits, which
 are those of release 1.2 but for the period.
 
 ===============================  ===========================  =====================================
-Target                           Limit                        1.25 GHz grade, run 029
+Target                           Limit                        1.25 GHz grade, run 030
 ===============================  ===========================  =====================================
 Fit clock, setup at SS           800 ps                       tile +21.3 ps, block +16.5 ps slack
 Hold at FF                       0 ps                         tile +5.9 ps, block +9.4 ps slack
@@ -111,10 +114,8 @@ floorplan check of both routed levels passed.
 ``make grade-lef-compare`` compares the grade's hand-off LEF of each level
 with release 1.2's (``scripts/compare_lef.py``): outline, every pin's
 layer, shapes and order, obstructions and layers. Both levels agree with no
-mismatch (351 tile pins and 313 block pins). In run 029 the grade's
-hand-off LEFs were compared with those of release 1.2 from the working
-build of the same commit, since the run's own release 1.2 hand-off had not
-been written when it was stopped. The check failed on a tile pin
+mismatch (351 tile pins and 313 block pins), in run 030 against that run's
+own release 1.2 hand-off. The check failed on a tile pin
 moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
 integration notes, held to the hand-off views, is unchanged.
 
@@ -132,9 +133,10 @@ the specification (``make grade-power``).
 ``make power-fitting`` now measures the block's power over the whole
 workload and over the bench's sustained-rate window, from the activity of
 the final netlists of the block and of every tile (ypsilanti-SFT
-Integration Notes, sections 4.3 and 11.3). In sustained fitting release 1.2
-draws 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release
-1.2's notes estimated.
+Integration Notes, sections 4.3 and 11.3), and ``make release`` runs it on
+the signed-off layouts. In run 030, in sustained fitting, release 1.2 drew
+106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release 1.2's
+notes estimated.
 
 1.5 The reset sweep at 0.8 ns
 -----------------------------
@@ -156,7 +158,7 @@ Each check below is part of ``make signoff`` unless marked, and each was
 seen to fail on the input given.
 
 ================================  ======================================  ======================================
-Check                             Result in run 029                       Seen to fail on
+Check                             Result in run 030                       Seen to fail on
 ================================  ======================================  ======================================
 abstracts against release 1.2     0 mismatches on both levels             a tile pin moved by one pitch
 path classes                      every class of the grade positive       a table without its header, an
@@ -164,8 +166,10 @@ path classes                      every class of the grade positive       a tabl
 summed drop                       2.05%, within 3%                        a tile drop of 2.5%
 grade's design description        period of the limits and of the         the 1.125 GHz limits against the
                                   constraints agree                       1.25 GHz grade
-measured power (after run 029)    section 1.4                             a tile without SPEF, a period the
-                                                                          SDC does not give
+measured power                    section 1.4                             a tile without SPEF, a period the
+                                                                          SDC does not give, a run whose
+                                                                          period differs from the simulated
+                                                                          one (once, on a working build)
 ================================  ======================================  ======================================
 
 Every own check of the first grade's layouts also ran on the grade's:
@@ -177,10 +181,13 @@ gated netlist, and the hand-off read-back with its faults.
 1.7 Open items added
 --------------------
 
-* Run 029 was stopped before the sign-off of release 1.2's changed block,
-  its own checks and hand-off, and the comparison of both grades'
-  abstracts and paths within the run ended. Those of the working build of
-  the same commit passed (run 028). Release 1.3 needs one whole run.
+* No single ``make release`` ran from start to end without a stop. In run
+  030 the grade's half stopped in its power measurement, and the release
+  make ended with it without waiting for the first half, which ran on to
+  its end with every target passing but without a kept exit status. Both
+  faults are fixed (commits 05197f0 and f597871), and the rest was run by
+  hand in the same build. Run 029 had been stopped before the sign-off of
+  release 1.2's changed block.
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
   which the locked testbench fails on a tie (section 1.5).
 * The sustained-fitting power is a measurement of the project's own, with
