@@ -123,7 +123,9 @@ give) failed as it should.
 empty HOME, passed in 1,586 s (26.4 min). Its three parts ran side by side:
 function 1,079 s, layout 1,574 s, grade 656 s. The release's first half ran
 on 7 threads on the same machine the whole time, so the figure is not one
-of an idle machine.
+of an idle machine. Once the release had ended, ``.ci/run`` in a fresh
+clone of c1e6872, the commit of this record, on an otherwise idle machine,
+passed in 1,414 s (23.6 min): function 952 s, layout 1,402 s, grade 539 s.
 
 6. Not run or not checked
 =========================
