@@ -14,19 +14,22 @@ a 1.25 GHz speed grade of release 1.2, ``sft_tile_1250`` and
 ``sft_top_1250``: the same function, outline and pins, built afresh from
 synthesis at a fit clock of 0.8 ns, with every other target unchanged.
 Release 1.2 stays the 1.125 GHz hand-off, and its layouts and sign-off
-figures are unchanged. Run 030 is ``make release THREADS=7`` in a fresh
-checkout, with an empty ``build/``, in which the two grades ran side by
-side. It signed off ``sft_tile``, ``sft_top`` and ``sft_top_eco`` at the
-release bars, all three SIGNOFF PASS with run 027's figures, and the
-grade's two levels without them, both SIGNOFF OPEN on the rows of
-``tb/pending`` alone, with run 029's figures. It ran every own check on the
-layouts of both grades, measured both blocks' power in sustained fitting,
-built and read back both hand-offs, and compared the grade's abstracts with
-release 1.2's. The run started at commit 7f33d72 and stopped once, in the
-grade's power measurement, whose run name lacked the grade's period; the
-rest of the grade's half and the targets after both halves were run in the
-same build at commits 05197f0 and f597871, which change nothing that the
-run built (run 030, and section 1.7).
+figures are unchanged. Run 031 is ``make release THREADS=7`` in a fresh
+checkout of commit 74220ab, which adds to the candidate only documents and
+run records, with an empty ``build/``, in which the two grades ran side by
+side. It ran from start to end without a stop and exited 0 after 2 h 55 min.
+It signed off ``sft_tile``, ``sft_top`` and ``sft_top_eco`` at the release
+bars, all three SIGNOFF PASS with run 027's figures, and the grade's two
+levels without them, both SIGNOFF OPEN on the rows of ``tb/pending`` alone,
+with run 029's figures. It ran every own check on the layouts of both
+grades, measured both blocks' power in sustained fitting, built and read
+back both hand-offs, and compared the grade's abstracts with release 1.2's.
+The final DEFs of all five levels equal, byte for byte, those of the working
+build that run 030 also matched. Run 030, the same make at commit 7f33d72,
+had stopped once, in the grade's power measurement, whose run name lacked
+the grade's period; the rest had been run by hand in the same build, and
+both faults that it showed are fixed (commits 05197f0 and f597871; run 030,
+section 2).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
@@ -181,13 +184,6 @@ gated netlist, and the hand-off read-back with its faults.
 1.7 Open items added
 --------------------
 
-* No single ``make release`` ran from start to end without a stop. In run
-  030 the grade's half stopped in its power measurement, and the release
-  make ended with it without waiting for the first half, which ran on to
-  its end with every target passing but without a kept exit status. Both
-  faults are fixed (commits 05197f0 and f597871), and the rest was run by
-  hand in the same build. Run 029 had been stopped before the sign-off of
-  release 1.2's changed block.
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
   which the locked testbench fails on a tie (section 1.5).
 * The sustained-fitting power is a measurement of the project's own, with

@@ -27,3 +27,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 028_grade_closure,85e283a,signoff,16.5,0.0,9.4,0,0,4217.1
 029_release,cdf5f6a,signoff,16.5,0.0,9.4,0,0,4217.1
 030_release,f597871,signoff,16.5,0.0,9.4,0,0,4217.1
+031_release,74220ab,signoff,16.5,0.0,9.4,0,0,4217.1
