@@ -119,6 +119,16 @@ After ``rst_n`` with run set      The ``clk`` domain takes the configuration aga
 Both together                     Both domains are cleared.
 ================================  ===========================================================================
 
+A reset can fall at the ``pclk`` edge at which an APB transfer would end.
+With ``presetn``, the transfer may end at that edge or be abandoned, and
+which of the two happens is not defined, because ``presetn`` is asserted
+asynchronously and ``pready`` falls with it. The register file is cleared in
+either case, so the master must treat the transfer as abandoned. With
+``rst_n`` alone, the transfer ends as it would without the reset. ``rst_n``
+reaches the register file only through its status bit, so an access that
+needs the ``clk`` domain is refused no earlier than the third ``pclk`` edge
+after ``rst_n`` falls.
+
 4.2 Minimum reset length
 ------------------------
 
@@ -363,7 +373,8 @@ cycle before ``presetn`` falls       falls. The ``clk`` domain can still start t
                                      starts.
 Reset of one domain during a         The transfer ends with ``pslverr`` (``rst_n``), or is abandoned with the
 transfer between clocks              register file (``presetn``). The handshake returns to idle before either
-                                     reset can end, given the minimum length of section 4.2.
+                                     reset can end, given the minimum length of section 4.2. A reset that falls
+                                     at the edge that ends the transfer is given in section 4.1.
 Two closed banks                     The bank of the older plane is sent first.
 ===================================  ===========================================================================
 

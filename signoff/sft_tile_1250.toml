@@ -27,3 +27,12 @@ sdc  = ["constraints/sft_tile.shift.sdc"]
 synth = "build/sft_tile_1250/synth/synth.v"
 def   = "build/sft_tile_1250/final.def"
 gds   = "build/sft_tile_1250/final.gds"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# A template read that completed before its reset, recorded as abandoned
+[[fault]]
+patch = "tests/faults/read_done_abandoned.patch"
+fails = "bench:run/test=reset_both,period_ns=0.8"

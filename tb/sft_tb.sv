@@ -1687,11 +1687,12 @@ module sft_tb;
       end
     join
 
-    // Outcome of the interrupted read
+    // Outcome of the interrupted read. A read that ends in the time step in
+    // which presetn falls was cut by it, but rst_n refuses no read that soon.
     if (outcome == APB_TIMEOUT
         || (outcome == APB_ABANDONED && !apb_domain)
         || (outcome == APB_REFUSED && (!fit_domain || access_end <= reset_start))
-        || (outcome != APB_DONE && access_end <= reset_start)) begin
+        || (outcome != APB_DONE && access_end < reset_start)) begin
       fail($sformatf("template read with %s %0.3f ns into it ended %s",
                      kind == 0 ? "rst_n" : (kind == 1 ? "presetn" : "both resets"), offset, outcome.name()));
     end
