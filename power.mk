@@ -122,3 +122,66 @@ power-fitting-fault:
 	    { echo "  $$fault: failed without the reason '$$reason'"; tail -5 $(POWER_FITTING_FAULTS)/$$fault.log; exit 1; }; \
 	  echo "  $$fault: $$(grep -m1 '^problem' $(POWER_FITTING_FAULTS)/$$fault/power_fitting.rpt | sed 's/^problem *//')"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Static drop in sustained fitting
+# ------------------------------------------------------------------------------
+
+# Release 1.2 by default. The tile and the block are counted over the
+# sustained-fitting window by sign-off runs of their own, side by side, and
+# their drops are then summed on each rail. The window must be the one that
+# power-fitting found, so that target runs first.
+DROP_FITTING_TILE   ?= sft_tile_fitting
+DROP_FITTING_BLOCK  ?= sft_top_eco_fitting
+DROP_FITTING_WINDOW ?= $(POWER_FITTING_OUT)/power_fitting.rpt
+DROP_FITTING_OUT    ?= $(BUILD)/checks_eco/drop_fitting
+
+DROP_FITTING = $(PYTHON) scripts/drop_fitting.py --tile $(BUILD)/signoff/$(DROP_FITTING_TILE) \
+  --block $(BUILD)/signoff/$(DROP_FITTING_BLOCK) --window $(DROP_FITTING_WINDOW) --pending signoff/pending
+
+.PHONY: drop-fitting drop-fitting-runs drop-fitting-fault
+
+drop-fitting-runs:
+	@mkdir -p $(DROP_FITTING_OUT)
+	@start=$$SECONDS; \
+	$(SIGNOFF) run -j $(THREADS) signoff/$(DROP_FITTING_TILE).toml --only power,ir \
+	  --out $(BUILD)/signoff/$(DROP_FITTING_TILE) > $(DROP_FITTING_OUT)/$(DROP_FITTING_TILE).log 2>&1 & tile=$$!; \
+	block=0; $(SIGNOFF) run -j $(THREADS) signoff/$(DROP_FITTING_BLOCK).toml --only power,ir \
+	  --out $(BUILD)/signoff/$(DROP_FITTING_BLOCK) > $(DROP_FITTING_OUT)/$(DROP_FITTING_BLOCK).log 2>&1 || block=$$?; \
+	wait $$tile && tile=0 || tile=$$?; \
+	grep -h '^SIGNOFF' $(DROP_FITTING_OUT)/$(DROP_FITTING_TILE).log $(DROP_FITTING_OUT)/$(DROP_FITTING_BLOCK).log; \
+	echo "  sign-off runs in sustained fitting done in $$((SECONDS - start)) s"; \
+	test $$tile -eq 0 -a $$block -eq 0
+
+drop-fitting: drop-fitting-runs
+	$(DROP_FITTING) --tile-config signoff/$(DROP_FITTING_TILE).toml --block-config signoff/$(DROP_FITTING_BLOCK).toml \
+	  --out $(DROP_FITTING_OUT)/drop.rpt
+
+# A window one period off and a block that leaves its 256x128 SRAMs at their
+# window power must each fail with their reason
+DROP_FITTING_FAULTS = $(DROP_FITTING_OUT)/faults
+
+drop-fitting-fault:
+	@rm -rf $(DROP_FITTING_FAULTS)
+	@mkdir -p $(DROP_FITTING_FAULTS)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"^(from_ns *= *)([\d.]+)", lambda m: m.group(1) + str(float(m.group(2)) + 1.0), text, flags=re.M), end="")' \
+	  signoff/$(DROP_FITTING_TILE).toml > $(DROP_FITTING_FAULTS)/window.toml
+	@sed -E 's/^(fakeram_256x128 *= *).*/\10.0/' signoff/$(DROP_FITTING_BLOCK).toml > $(DROP_FITTING_FAULTS)/sram.toml
+	@for fault in window sram; do \
+	  tile=signoff/$(DROP_FITTING_TILE).toml; block=signoff/$(DROP_FITTING_BLOCK).toml; \
+	  case $$fault in \
+	    window) tile=$(DROP_FITTING_FAULTS)/window.toml; reason="the measurement gives" ;; \
+	    sram)   block=$(DROP_FITTING_FAULTS)/sram.toml; reason="below the 3.0 mW of a fakeram_256x128" ;; \
+	  esac; \
+	  if cmp -s $$tile signoff/$(DROP_FITTING_TILE).toml && cmp -s $$block signoff/$(DROP_FITTING_BLOCK).toml; then \
+	    echo "  $$fault: the fault was not planted"; exit 1; \
+	  fi; \
+	  if $(DROP_FITTING) --tile-config $$tile --block-config $$block --out $(DROP_FITTING_FAULTS)/$$fault.rpt \
+	      > $(DROP_FITTING_FAULTS)/$$fault.log 2>&1; then \
+	    echo "  $$fault: the check passed, it missed the fault"; exit 1; \
+	  fi; \
+	  grep -q "^problem .*$$reason" $(DROP_FITTING_FAULTS)/$$fault.rpt || \
+	    { echo "  $$fault: failed without the reason '$$reason'"; tail -3 $(DROP_FITTING_FAULTS)/$$fault.log; exit 1; }; \
+	  echo "  $$fault: $$(grep -m1 "^problem .*$$reason" $(DROP_FITTING_FAULTS)/$$fault.rpt | sed 's/^problem *//')"; \
+	done
