@@ -7,7 +7,7 @@
 # grade in a make of their own, with GRADE set, in folders named with the
 # grade.
 GRADE_FAST := 1250
-GRADE_MAKE  = $(MAKE) --no-print-directory GRADE=$(GRADE_FAST) RELEASE=1.3
+GRADE_MAKE  = $(MAKE) --no-print-directory GRADE=$(GRADE_FAST) RELEASE=1.4
 
 .PHONY: grade-build grade-signoff grade-checks grade-handoff grade-early grade-lock grade-designs \
         grade-lef-compare grade-lef-compare-fault grade-paths
@@ -45,12 +45,9 @@ endif
 grade-build:
 	$(GRADE_MAKE) tile-final tile-gds tile-views top-final top-gds top-views
 
-# The tile first, since the block's sign-off reads the tile's report. The
-# grade's runs of the testbench's reset sweep stand open (tb/pending), and
-# an open item fails the release bars, so the grade is signed off without
-# them: its verdict is OPEN at best, and it is not a released build.
+# The tile first, since the block's sign-off reads the tile's report
 grade-signoff: grade-build
-	$(GRADE_MAKE) tile-signoff top-signoff SIGNOFF_FLAGS="$(filter-out --release,$(SIGNOFF_FLAGS))"
+	$(GRADE_MAKE) tile-signoff top-signoff
 
 # The project's own checks on the grade's layouts
 grade-checks: grade-build
@@ -170,3 +167,14 @@ grade-power:
 grade-power-fitting:
 	$(GRADE_MAKE) power-fitting POWER_FITTING_BLOCK=$(BUILD)/sft_top_$(GRADE_FAST) \
 	  POWER_FITTING_TILE=$(BUILD)/sft_tile_$(GRADE_FAST) POWER_FITTING_DESIGN=$(BUILD)/sft_top_$(GRADE_FAST)/design.json
+
+# ------------------------------------------------------------------------------
+# Static drop in sustained fitting
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-drop-fitting
+
+grade-drop-fitting:
+	$(GRADE_MAKE) drop-fitting drop-fitting-fault DROP_FITTING_TILE=sft_tile_$(GRADE_FAST)_fitting \
+	  DROP_FITTING_BLOCK=sft_top_$(GRADE_FAST)_fitting DROP_FITTING_OUT=$(GRADE_CHECKS)/drop_fitting \
+	  DROP_FITTING_WINDOW=$(BUILD)/power_fitting/sft_top_$(GRADE_FAST)/power_fitting.rpt

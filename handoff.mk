@@ -6,7 +6,7 @@ HANDOFF       := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_CHECK := $(CHECKS)/handoff
 HANDOFF_TILE  := $(HANDOFF)/sft_tile
 HANDOFF_TOP   := $(HANDOFF)/sft_top
-RELEASE       ?= $(if $(GRADE_SUFFIX),1.3,1.1)
+RELEASE       ?= $(if $(GRADE_SUFFIX),1.4,1.1)
 
 include sdc.mk
 

@@ -31,19 +31,20 @@ top-views: $(TOP_VIEWS)/sft_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)
 # then the project's own checks of both levels. Release 1.2 is the block of
 # release 1.1 with the SRAM clock gates added by an engineering change
 # (eco.mk): both block layouts are signed off and checked, and the hand-off
-# views are those of the changed block. Release 1.3 adds the 1.25 GHz grade
-# of release 1.2 (grade.mk), signed off, checked and handed off in folders of
-# its own, and compared with release 1.2 once both are built. Both blocks'
-# power over the workload's sustained-fitting window is measured on their
-# signed-off layouts.
+# views are those of the changed block. The 1.25 GHz grade of release 1.2
+# (grade.mk) is signed off, checked and handed off in folders of its own,
+# and compared with release 1.2 once both are built. Both grades' power and
+# static drop over the workload's sustained-fitting window are measured on
+# their signed-off layouts.
 SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim \
                  top-scan-sim-fault tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
                  sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
                  floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
                  tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
                  eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \
-                 eco-sram-paths eco-power power-fitting power-fitting-fault eco-handoff
-SIGNOFF_GRADE := grade-signoff grade-checks grade-power-fitting grade-handoff
+                 eco-sram-paths eco-power power-fitting power-fitting-fault drop-fitting drop-fitting-fault \
+                 eco-handoff
+SIGNOFF_GRADE := grade-signoff grade-checks grade-power-fitting grade-drop-fitting grade-handoff
 SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault grade-paths grade-power
 
 .PHONY: signoff-first signoff-grade signoff-levels
