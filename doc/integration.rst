@@ -23,8 +23,9 @@ The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 of the block and of the tile (section 9). These notes describe release 1.2,
 the block of release 1.1 with a clock gate in front of each of its ten
 SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
-Release Notes, section 2). Release 1.3 adds a 1.25 GHz grade of the same
-block, which section 11 describes where it differs. Its outline, pins,
+Release Notes, section 3). Release 1.3 added a 1.25 GHz grade of the same
+block, which release 1.4 signs off and section 11 describes where it
+differs. Its outline, pins,
 supply straps and the place of every cell of release 1.1 are unchanged, and
 so are the tile and its views. The power, the drop, the clock arrivals and
 the SDC reference pins of the block changed and are given for release 1.2
@@ -221,6 +222,26 @@ the chip's supply to each cell of the block, the grid of the chip may drop the
 remainder up to the M9 straps. The top's worst points lie in tiles, so its
 drop moved by less than 0.1 point when the SRAM gates of release 1.2 took
 26 mW off the block.
+
+The figures above rest on the whole workload, which spends most of its
+cycles loading templates. The state that draws most is sustained fitting
+(section 4.3). The drop in that state is computed by sign-off runs of each
+level over the workload's sustained-rate window (``make drop-fitting``),
+with each tile at its hottest power in place in the window (9.12 mW) and
+each SRAM at no less than the 2.0 mW (256x64) and 3.0 mW (256x128) that the
+specification assumes. The block then draws 108.18 mW. The drops of run 034
+are given below, on the same grid, feeds and corner.
+
+=====  ================  ================  ================  =======================
+Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
+=====  ================  ================  ================  =======================
+VDD    0.84%, 5.91 mV    1.60%, 11.2 mV    2.44%, 17.1 mV    0.56%, 3.9 mV
+VSS    0.81%, 5.65 mV    1.47%, 10.3 mV    2.28%, 16.0 mV    0.72%, 5.0 mV
+=====  ================  ================  ================  =======================
+
+The chip should plan its grid for the remainder in sustained fitting, 0.56%
+of the supply on VDD, since the block can fit at the sustained rate for as
+long as strips arrive.
 
 4.3 Power
 ---------
@@ -713,17 +734,16 @@ The following are known and remain open after release 1.2 (run 027).
 11.1 Build
 ----------
 
-Release 1.3 adds a build of the block for a fit clock of 1.25 GHz
-(``sft_tile_1250`` and ``sft_top_1250``). Its function is release 1.2's,
+Release 1.3 added a build of the block for a fit clock of 1.25 GHz
+(``sft_tile_1250`` and ``sft_top_1250``), and release 1.4 signs it off. Its function is release 1.2's,
 with the SRAM clock gates, and it is built afresh from synthesis at 0.8 ns.
 Its hand-off LEFs equal release 1.2's in outline, pins, pin shapes and
 order, layers and obstructions (``make grade-lef-compare``, no mismatch on
 either level), and its pin table is that of section 3, so it drops into the
 same place in the chip. Everything in sections 2 to 10 holds for the grade
 except the figures given here, all from run 030, which gave the same as run
-029. The grade is not signed off: its sign-off stands open on the
-testbench's ``reset_both`` run at exactly 0.8 ns (ypsilanti-SFT Release
-Notes, section 1.5).
+029, and the drop of section 11.3, from run 034. Release 1.4 signs the
+grade off at the release bars (ypsilanti-SFT Release Notes, section 1).
 
 11.2 Timing
 -----------
@@ -777,9 +797,22 @@ block              66.99 mW          55.77 mW           120.65 mW
 
 The window of sustained fitting holds 5,115 cycles at 800 ps. The chip
 should budget 121 mW at TT for the grade in sustained fitting, against
-106 mW for release 1.2. The static drop of the grade is 0.86% in the tile
-and 1.19% in the top, 2.05% summed, which leaves the chip 0.95% of the 3%
-on VDD, against 1.25% with release 1.2.
+106 mW for release 1.2. The static drop of the grade over the whole
+workload is 0.86% in the tile and 1.19% in the top, 2.05% summed. In
+sustained fitting, computed as in section 4.2 with each tile at 10.48 mW,
+the block draws 122.35 mW, and the drops of run 034 are given below.
+
+=====  ================  ================  ================  =======================
+Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
+=====  ================  ================  ================  =======================
+VDD    0.94%, 6.57 mV    1.83%, 12.8 mV    2.77%, 19.4 mV    0.23%, 1.6 mV
+VSS    0.96%, 6.75 mV    1.69%, 11.8 mV    2.66%, 18.6 mV    0.34%, 2.4 mV
+=====  ================  ================  ================  =======================
+
+The grade leaves the chip 0.23% of the supply on VDD in sustained fitting,
+against 0.56% with release 1.2, so a chip that takes the grade needs a
+stiffer grid above the block, or must count its own drop from the M9
+straps within 1.6 mV.
 
 11.4 Hand-off SDC
 -----------------

@@ -268,7 +268,11 @@ cycle either side of the fit periods they close (a power-on reset 1.3 ns
 longer gave 5,119 cycles), so the figure is rounded to the nearest whole
 fit. In run ``burst`` beat 0 is taken four cycles after the write that sets
 run. The reset sweep of run ``reset_both`` covers an 80 ns template read
-handshake with 270 resets. Run ``apb`` makes 242 accesses to unmapped
+handshake with 270 resets (300 at the 1.25 GHz grade). A read whose end
+falls in the time step in which its reset starts counts as cut by that
+reset, as the interface specification allows for ``presetn`` (ypsilanti-SFT
+Interface Specification, section 4.1). At 0.8 ns four sweep points land on
+such a tie. Run ``apb`` makes 242 accesses to unmapped
 addresses. In run ``run_toggle`` one plane starts after run is set and
 cleared back to back, and one after run is set just before ``presetn``, and
 both are sent. All runs pass in the four-state simulator as well.
@@ -364,7 +368,7 @@ SRAM clocking of a netlist     ``make sram-duty-eco``      release 1.1's netlist
 =============================  ==========================  ===================================================
 
 Release 1.2 gates each SRAM's clock with its chip enable (ypsilanti-SFT
-Release Notes, section 2). Its checker, in ``eco/tb_sram_clock.patch``, is
+Release Notes, section 3). Its checker, in ``eco/tb_sram_clock.patch``, is
 a top of its own, ``sft_sram_clock_tb``, that runs ``sft_tb`` unchanged as
 its only instance and watches the clock pin of each of the ten SRAMs,
 because the sign-off testbench must not reach inside the block. In each
@@ -436,15 +440,6 @@ The following are known and not yet answered by a test.
   It judges whole cycles, so an edge that raced the falling edge of ``clk``
   would not be told apart, and it does not judge the few cycles whose
   enable is unknown.
-* At a clk period of exactly 0.8 ns, the 1.25 GHz grade's, ``reset_both``
-  fails four of its 300 sweep points. Its offsets of 20 and 40 ns then
-  fall on a pclk edge, the APB master abandons the template read in the
-  time step in which ``presetn`` falls, and the check
-  ``access_end <= reset_start`` counts that read as one that ended before
-  the reset. The RTL behaves as specified, and the run passes at 0.8001 ns
-  and at 0.8889 ns. A check that accepts an abandoned read ending at the
-  reset's own time step would close it. The run stays in the grade's
-  sign-off as a listed miss.
 * The template loop closes in 17 cycles at two lanes and misses its limit
   of 16 cycles by one. The planned four lanes close it in 15. The tile's
   assertion checks the loop against each context's own return interval,

@@ -28,3 +28,5 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 029_release,cdf5f6a,signoff,16.5,0.0,9.4,0,0,4217.1
 030_release,f597871,signoff,16.5,0.0,9.4,0,0,4217.1
 031_release,74220ab,signoff,16.5,0.0,9.4,0,0,4217.1
+032_reset_tie,aea5815,bench,16.5,0.0,9.4,0,0,4217.1
+033_drop_fitting,8487ebc,ir,16.5,0.0,9.4,0,0,4217.1
