@@ -6,7 +6,112 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+The candidate for release 1.4 is commit 1a26ed9 of this repository. It
+signs off the 1.25 GHz grade of release 1.3 at the release bars, and
+measures the static drop of both grades in sustained fitting, the state
+that draws most, with each SRAM at no less than the power that the
+specification assumes for the drop. The layouts of both grades are those of
+release 1.3, unchanged. Release 1.2 stays the 1.125 GHz hand-off, and the
+grade's hand-off views now carry release 1.4. Run 034 is ``make release
+THREADS=7`` in a fresh checkout of the candidate with an empty ``build/``
+(section 1.3).
+
+1.1 The reset sweep's check
+---------------------------
+
+The testbench's reset sweep abandons a template read at the ``pclk`` edge at
+which it sees ``presetn`` low and records that edge as the read's end. When
+``presetn`` fell in the same time step, the check took the read as one that
+had ended before the reset, because it compared the two times with
+``<=``. At 0.8 ns the sweep's offsets of 20 and 40 ns land on ``pclk``
+edges, so ``reset_both`` failed four of its 300 points there, on RTL and
+netlists alike. The check now counts a read whose end is the reset's own
+time step as cut by that reset (runs/032_reset_tie.rst). The interface
+specification states what a transfer does when its last ``pclk`` edge meets
+the assertion of either reset (ypsilanti-SFT Interface Specification,
+section 4.1), and the check follows it. The refused case of ``rst_n`` was
+reviewed for the same tie and left as it was, since ``rst_n`` refuses no
+read before the third ``pclk`` edge after it falls.
+
+A planted fault, ``tests/faults/read_done_abandoned.patch``, makes the
+testbench record a completed template read as abandoned. The sign-off's
+``faults`` check of ``sft_tile_1250`` must see it fail the ``reset_both``
+run. The grade's rows left ``tb/pending``, which is now removed, and the
+grade's bench, gate-level, coverage and mutant checks pass in full at
+0.8 ns.
+
+1.2 Static drop in sustained fitting
+------------------------------------
+
+The sign-off computes the drop at the whole workload's power, in which the
+SRAMs of release 1.2 draw 5.35 mW in all against the 22 mW that the
+specification assumes. The drop is now also measured by sign-off runs of
+each level over the sustained-rate window of the workload, with each tile
+at its hottest in-place power in that window and each 256x128 SRAM raised
+to at least 3.0 mW (``make drop-fitting``, ``make grade-drop-fitting``; run
+033). The window and the counts are checked against the power measurement
+of ypsilanti-SFT Integration Notes, section 4.3. The drops are given below
+as a percentage of 0.70 V, VDD first, against the plan's shares and the
+specification's 3% per rail.
+
+==========================  ======================  ==============================
+Level                       Sign-off, workload      Sustained fitting
+==========================  ======================  ==============================
+Release 1.2 tile (1%)       5.98 mW, 0.70 / 0.67%   9.08 mW, 0.84 / 0.81%
+Release 1.2 block (2%)      59.37 mW, 1.04 / 0.96%  108.18 mW, 1.60 / 1.47%
+Release 1.2, summed (3%)    1.75 / 1.63%            2.44 / 2.28%
+Grade tile (1%)             6.82 mW, 0.81 / 0.86%   10.42 mW, 0.94 / 0.96%
+Grade block (2%)            66.99 mW, 1.19 / 1.10%  122.35 mW, 1.83 / 1.69%
+Grade, summed (3%)          2.05 / 1.96%            2.77 / 2.66%
+==========================  ======================  ==============================
+
+Every level meets its share and every rail its 3%, so the grid of neither
+grade was changed. The grade's margins are small: 0.035 points in the
+tile, 0.165 at the block and 0.227 on VDD summed.
+
+1.3 Sign-off
+------------
+
+Run 034 is ``make release THREADS=7`` in a fresh checkout of commit
+1a26ed9 with an empty ``build/`` and an empty ``HOME``. It ran from start to end without a stop and
+exited 0 after 4 h 03 min. All
+five levels read SIGNOFF PASS at the release bars, with the figures of runs
+027 and 029, since no layout changed: ``sft_tile`` (+33.5 ps setup, +4.5 ps
+hold, 5.98 mW), ``sft_top`` (+58.2 ps, +6.6 ps, 85.84 mW), ``sft_top_eco``
+(+51.9 ps, +7.0 ps, 59.37 mW, frozen 8 of 8), ``sft_tile_1250`` (+21.3 ps,
++5.9 ps, 6.82 mW) and ``sft_top_1250`` (+16.5 ps, +9.4 ps, 66.99 mW). The
+drop in sustained fitting gave run 033's figures on both grades. Every own
+check of release 1.3 ran again on both grades and passed, every planted
+fault failed, and both hand-offs were built and read back
+(runs/034_release.rst).
+
+1.4 New checks
+--------------
+
+Each check below is part of ``make release``, and each was seen to fail on
+the input given.
+
+================================  ======================================  ======================================
+Check                             Result                                  Seen to fail on
+================================  ======================================  ======================================
+reset sweep of the testbench      ``reset_both`` passes at 0.8 ns         a completed read recorded as
+                                                                          abandoned (sign-off ``faults``)
+drop in sustained fitting         section 1.2                             a window 1 ns off, a block without
+                                                                          the SRAM addition
+================================  ======================================  ======================================
+
+1.5 Open items
+--------------
+
+The open item of release 1.3 on the reset sweep is closed. No item is
+added. The sustained-fitting power and the tile counts of the drop runs
+rest on the project's own measurement of the window, and the SRAM figures
+on the macros' typical-only views.
+
+2. Release 1.3
 ==============
 
 The candidate for release 1.3 is commit f597871 of this repository. It adds
@@ -33,12 +138,12 @@ section 2).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
-exactly 0.8 ns on a tie in the locked testbench (section 1.5), so bench,
+exactly 0.8 ns on a tie in the locked testbench (section 2.5), so bench,
 gatesim, coverage and mutants stand open in ``tb/pending`` and the grade's
 verdict is SIGNOFF OPEN. An open item fails the release bars, so the grade
 was signed off without them.
 
-1.1 The grade
+2.1 The grade
 -------------
 
 The fit clock's period is now a setting. ``constraints/grade.tcl`` gives the
@@ -60,7 +165,7 @@ level above the nearest leaf, and is brought to the spine registers' target
 by delay buffers, so the SRAM clock pins are balanced with the rest of
 ``clk``.
 
-1.2 Closure
+2.2 Closure
 -----------
 
 Release 1.2's routed layouts, timed at 0.8 ns, missed setup by 59.2 ps in
@@ -111,7 +216,7 @@ Tile views against extraction    within 5 ps                  0.6 ps worst arc
 The outline, channels, layers and keep-out are release 1.2's, and the
 floorplan check of both routed levels passed.
 
-1.3 Outline and pins against release 1.2
+2.3 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make grade-lef-compare`` compares the grade's hand-off LEF of each level
@@ -122,7 +227,7 @@ own release 1.2 hand-off. The check failed on a tile pin
 moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
 integration notes, held to the hand-off views, is unchanged.
 
-1.4 Power
+2.4 Power
 ---------
 
 Before the grade's first sign-off run, its power was estimated from release
@@ -141,7 +246,7 @@ the signed-off layouts. In run 030, in sustained fitting, release 1.2 drew
 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release 1.2's
 notes estimated.
 
-1.5 The reset sweep at 0.8 ns
+2.5 The reset sweep at 0.8 ns
 -----------------------------
 
 The testbench's ``reset_both`` run sweeps the start of a reset over a
@@ -154,7 +259,7 @@ read only when it ended after the reset started, so it fails four of its
 0.8001 ns and at 0.8889 ns. The bench is locked, so the run stays at 0.8 ns,
 and its misses stand in ``tb/pending`` for the grade's configurations only.
 
-1.6 New checks
+2.6 New checks
 --------------
 
 Each check below is part of ``make signoff`` unless marked, and each was
@@ -169,7 +274,7 @@ path classes                      every class of the grade positive       a tabl
 summed drop                       2.05%, within 3%                        a tile drop of 2.5%
 grade's design description        period of the limits and of the         the 1.125 GHz limits against the
                                   constraints agree                       1.25 GHz grade
-measured power                    section 1.4                             a tile without SPEF, a period the
+measured power                    section 2.4                             a tile without SPEF, a period the
                                                                           SDC does not give, a run whose
                                                                           period differs from the simulated
                                                                           one (once, on a working build)
@@ -181,11 +286,11 @@ two faults, the views against extraction and their fault, the floorplan
 checks, the final-stage and ECO faults, the chip-enable duty count of the
 gated netlist, and the hand-off read-back with its faults.
 
-1.7 Open items added
+2.7 Open items added
 --------------------
 
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
-  which the locked testbench fails on a tie (section 1.5).
+  which the locked testbench fails on a tie (section 2.5).
 * The sustained-fitting power is a measurement of the project's own, with
   the tiles' activity in place, while the sign-off counts each tile at its
   own run's power. Over the whole workload the two differ by about 15%,
@@ -193,7 +298,7 @@ gated netlist, and the hand-off read-back with its faults.
 * The grade's SRAM figures rest on the same typical-only views as release
   1.2's.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 6fa7583 of this repository. It is the block of
@@ -208,7 +313,7 @@ layouts, and built and read back the hand-off views of the changed block.
 All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
 release 1.0 (commit 9213fd8) stay buildable from their commits.
 
-2.1 The change
+3.1 The change
 --------------
 
 The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
@@ -250,7 +355,7 @@ The flow scripts and constraints of release 1.1 did not change, and make
 rebuilds release 1.1's routed block as before. The block's repair and final
 stages run unchanged in the change's own folder (``build/sft_top_eco``).
 
-2.2 Clock arrival at the SRAMs
+3.2 Clock arrival at the SRAMs
 ------------------------------
 
 The tap point of each gate was chosen to keep the SRAM clock arrivals near
@@ -274,7 +379,7 @@ tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
 change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
 FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 
-2.3 Paths through the gates
+3.3 Paths through the gates
 ---------------------------
 
 Every path that the gates touch was read in both layouts
@@ -312,7 +417,7 @@ worst setup path at SS (51.9 ps in the sign-off, against 58.2 ps on another
 path in release 1.1). No path needed repair, and no target or budget was
 relaxed.
 
-2.4 Sign-off of the change
+3.4 Sign-off of the change
 --------------------------
 
 ``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
@@ -324,7 +429,7 @@ ten cells to the tree, and the routing layers M1 to M7 because the changed
 nets are routed again. The design's RTL is the patched copy, and
 ``files.synth`` is its synthesized netlist, so the equivalence check proves
 the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
-61.7 mW (section 2.5). The figures of the frozen check in run 027 are given
+61.7 mW (section 3.5). The figures of the frozen check in run 027 are given
 below.
 
 ============================  ======
@@ -340,7 +445,7 @@ nets rerouted                 44
 The sign-off counts 44 rerouted nets against the stage's 35, because it
 also counts nets whose wires the router moved beside the changed ones.
 
-2.5 Power
+3.5 Power
 ---------
 
 Each SRAM's chip-enable duty in the workload was counted on release 1.1's
@@ -369,13 +474,13 @@ its worst point lies in a tile in both layouts. The workload run includes
 the template load, in which the copies are written in turn. Over the run's
 measured part of sustained fitting alone, the same count estimates 77.7 mW.
 
-2.6 New checks
+3.6 New checks
 --------------
 
 Each check below is part of ``make signoff``, and those marked CI also of
 ``make ci``. Each was seen to fail on the input given, except the
 four-state check, for which no fault was planted. The path table joined
-``make signoff`` after commit 6fa7583 (section 2.3).
+``make signoff`` after commit 6fa7583 (section 3.3).
 
 ===============================  ======================================  ======================================
 Check                            Result in run 027                       Seen to fail on
@@ -387,8 +492,8 @@ duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release
                                  none with the chip enable low           clocked over 31,000 times with its
                                                                          enable low
 four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
-SRAM clock arrivals              table of section 2.2                    a table without ten SRAMs
-SRAM paths                       table of section 2.3, no negative       a negative slack
+SRAM clock arrivals              table of section 3.2                    a table without ten SRAMs
+SRAM paths                       table of section 3.3, no negative       a negative slack
                                  slack
 ===============================  ======================================  ======================================
 
@@ -397,7 +502,7 @@ The checks of the block layout ran on the changed block as on release
 flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
 floorplan check of the routed block, the hand-off read-back and its faults.
 
-2.7 Hand-off files against release 1.1
+3.7 Hand-off files against release 1.1
 --------------------------------------
 
 Each of the 31 hand-off files of run 027 was compared with that of run 026,
@@ -423,7 +528,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 ``RELEASE``                     release 1.2
 ==============================  ======================================================
 
-2.8 Open items added
+3.8 Open items added
 --------------------
 
 * The SRAM clock checker runs in a testbench top of its own, because the
@@ -439,7 +544,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 * The power goal rests on the whole workload run, whose template load keeps
   most SRAMs disabled. In sustained fitting the block draws more.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -452,7 +557,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-3.1 Changes in the views
+4.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -476,11 +581,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 3.3 checked it. The SDC is written per
+stated because the trial of section 4.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-3.2 What did not change
+4.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -488,7 +593,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-3.3 New checks
+4.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -516,7 +621,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-3.4 Open items added
+4.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -529,7 +634,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -542,7 +647,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-5. Deliverables
+6. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -579,7 +684,7 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-6. Targets
+7. Targets
 ==========
 
 The targets of the specification are given below against the figures of
@@ -620,7 +725,7 @@ Power of the change (goal)       at most 61.7 mW              59.37 mW in the wo
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-7. Estimates
+8. Estimates
 ============
 
 The following figures are estimates, for the reasons given.
@@ -643,12 +748,12 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-8. Not checked
+9. Not checked
 ==============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
 and 1.2 except where an item says otherwise. The block of release 1.2 was
-checked as that of release 1.1, with the checks of section 2.6 added.
+checked as that of release 1.1, with the checks of section 3.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -666,7 +771,7 @@ checked as that of release 1.1, with the checks of section 2.6 added.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 3.3), not by a sign-off in MX.
+  placement in a chip (section 4.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -681,12 +786,12 @@ checked as that of release 1.1, with the checks of section 2.6 added.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-9. Known weaknesses
-===================
+10. Known weaknesses
+====================
 
 The following stay open after releases 1.0 to 1.2. None of them is a
 failing check. Those that releases 1.2 and 1.1 added are listed in sections
-2.8 and 3.4.
+3.8 and 4.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -704,7 +809,7 @@ failing check. Those that releases 1.2 and 1.1 added are listed in sections
   functional change through the stages after routing (the gate stage, then
   the repair and final stages), with no timing repair needed.
 
-10. Hand-off read-back
+11. Hand-off read-back
 ======================
 
 ``make handoff-check`` read the views of the release back as an integrator

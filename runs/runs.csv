@@ -30,3 +30,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 031_release,74220ab,signoff,16.5,0.0,9.4,0,0,4217.1
 032_reset_tie,aea5815,bench,16.5,0.0,9.4,0,0,4217.1
 033_drop_fitting,8487ebc,ir,16.5,0.0,9.4,0,0,4217.1
+034_release,1a26ed9,signoff,16.5,0.0,9.4,0,0,4217.1
