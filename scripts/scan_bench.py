@@ -12,6 +12,9 @@ from cell_models import copy_cell_models
 
 SCAN_FLOP = re.compile(r"(SDFHx\d+_ASAP7_75t_\w+\s+(\S+)\s*\()(.*?)(\);)", re.DOTALL)
 
+# Spare flops are on no chain, so breaking one would show nothing
+SPARE_PREFIX = "spare_g"
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
@@ -47,7 +50,7 @@ def main():
     netlist = pathlib.Path(arguments.netlist).read_text()
     netlist = re.sub(r"_ASAP7_75t_(SL|L)\b", "_ASAP7_75t_R", netlist)
     if arguments.break_chain:
-        match = SCAN_FLOP.search(netlist)
+        match = next(flop for flop in SCAN_FLOP.finditer(netlist) if not flop.group(2).startswith(SPARE_PREFIX))
         pins = match.group(3)
         own_output = re.search(r"\.QN\(([^)]*)\)", pins).group(1)
         broken = re.sub(r"\.SI\([^)]*\)", f".SI({own_output})", pins)

@@ -24,7 +24,19 @@ proc check_constraints {report_file} {
   set channel [open $report_file]
   set text [string trim [read $channel]]
   close $channel
-  if {$text ne ""} {
+
+  # The spare flops' clock pins are tied, so they are listed as unclocked.
+  # A warning whose pins are all spares is no gap.
+  set gaps {}
+  foreach section [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $text] {
+    set pins [lrange [split $section \n] 1 end]
+    set others [lsearch -all -inline -not -regexp $pins {^  spare_g[0-9]+_flop/CLK$}]
+    if {[llength $others] || ![llength $pins]} {
+      lappend gaps $section
+    }
+  }
+  set rest [string trim [regsub -all {Warning:[^\n]*(?:\n  [^\n]*)*} $text ""]]
+  if {[llength $gaps] || $rest ne ""} {
     record_failure "check_setup found gaps, see $report_file"
   }
 }

@@ -41,8 +41,14 @@ proc arrival_spread {pins property} {
 # Register clock arrivals, late (slow corner) and early (fast corner), with
 # derates and without CRPR, the slowest clock pin slew, and the spread of the
 # port registers around their mean.
+# The spare flops' clock pins are tied and have no arrival.
 proc report_clock_tree {report_file} {
-  set registers [all_registers -edge_triggered -clock_pins]
+  set registers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match spare_g* [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
   set ports     [port_register_clock_pins]
   set channel [open $report_file w]
   puts $channel [format "%-22s %6s %8s %8s %8s %10s" group pins min_ps mean_ps max_ps spread_ps]

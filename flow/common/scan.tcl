@@ -2,6 +2,8 @@
 # scan.tcl : swap of plain flops for their scan twins
 # ==============================================================================
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # Replaces each plain flop that has a scan twin by that twin, under the same
 # name, place and nets. SE goes to the scan enable port. Until the chains are
 # stitched, SI takes the flop's own output, so SI is never left floating and
@@ -68,12 +70,14 @@ proc swap_scan_flops {scan_enable} {
 # ------------------------------------------------------------------------------
 
 # Scan flops are the instances with a scan data pin, so clock gates, whose
-# latch has a scan enable but no SI, never join a chain.
+# latch has a scan enable but no SI, never join a chain. Spare flops are left
+# out by name: their clock pin is tied, so they could not shift.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     if {[$inst findITerm SI] eq "NULL"} continue
+    if {[is_spare $inst]} continue
     lappend flops $inst
   }
   return $flops

@@ -49,6 +49,20 @@ set strap_offset   5.4
 set scan_band    1.62
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups on a grid of 7 by 4 over the core, pitches of 15.0 and 14.6 um, so
+# that no point lies more than 14.8 um from a grid point. A group may sit up
+# to 2.5 um from its grid point. Free rows left farther than 15.5 um from
+# every group would get a group of their own, which keeps every cell within
+# the plan's 17 um after legalization.
+set spare_grid   {7 4}
+set spare_radius 2.5
+set spare_gap    15.5
+set spare_groups 28
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -7,7 +7,7 @@ source flow/common/pins.tcl
 source flow/common/scan.tcl
 source flow/tile/config.tcl
 
-open_stage $build_dir/global_place.odb
+open_stage $build_dir/spares.odb
 
 set scan_inputs  [port_bits scan_in*]
 set scan_outputs [port_bits scan_out*]

@@ -87,6 +87,21 @@ set setup_margin      0
 set route_adjustment  0.3
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups on a grid of 22 by 21 over the core, pitches of 14.4 and 14.6 um,
+# each on the free place nearest its grid point within 7.5 um, which brings
+# the points over the tiles into the channels beside them. Points with no
+# free place so near, over the tiles and SRAMs, get no group. Free rows left
+# farther than 15.5 um from every group, such as the strip under the strip
+# buffers, get a group of their own.
+set spare_grid   {22 21}
+set spare_radius 7.5
+set spare_gap    15.5
+set spare_groups 244
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

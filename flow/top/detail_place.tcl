@@ -8,7 +8,7 @@ source flow/top/config.tcl
 
 read_libraries 1
 read_tile_libraries
-open_stage $build_dir/global_place.odb
+open_stage $build_dir/spares.odb
 read_constraints $sdc_file
 
 # The test inputs keep their functional case analysis here. Freed at 888.9 ps,
