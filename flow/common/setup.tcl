@@ -148,6 +148,16 @@ proc set_cell_choices {} {
   set_dont_use $dont_use_cells
 }
 
+# Hold repair may use the delay cells, which give two to three times a
+# buffer's delay for the area. They are barred elsewhere with the other
+# fractional drives.
+proc repair_hold_timing {margin} {
+  set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

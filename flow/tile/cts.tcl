@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_timing $hold_margin
 detailed_placement
 global_connect
 

@@ -17,6 +17,11 @@ set_cell_choices
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair sizes every cell for slack and area together, and by default
+# keeps the slack it gains beyond the target. Given back for area, it leaves
+# room for the spares in the 1.25 GHz tile.
+set_opt_config -spend_slack 1
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect

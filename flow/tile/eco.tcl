@@ -29,7 +29,7 @@ set_layout_rc $signal_layers $clock_layers
 set_cell_choices
 
 proc repair_hold {} {
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold_timing $::hold_margin
 }
 
 run_eco_stage $build_dir/route $build_dir/eco repair_hold

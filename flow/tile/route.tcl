@@ -29,7 +29,7 @@ report_stage $build_dir/route.global.timing.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_timing $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
