@@ -7,7 +7,7 @@ CI_GROUPS  ?= lock,design,bench,coverage,mutants
 LEF_DIR    := $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: ci ci-model ci-sim ci-function ci-tile ci-top ci-early ci-handoff ci-eco ci-grade \
-        tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults
+        tile-equiv-rtl tile-floorplan-check top-floorplan-check floorplan-check-faults spare-check-faults
 
 ci: ci-model
 	$(MAKE) --no-print-directory eco-rtl grade-designs-fast
@@ -72,11 +72,12 @@ tile-equiv-rtl: $(TILE)/detail_place.odb
 	$(EQUIV_RTL) $(TILE)/equiv_rtl $(TILE)/detail_place.v sft_tile $(TILE)/synth/stages \
 	  "SFT_LANES=$(LANES)" scan_out $(TILE_RTL)
 
+TILE_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a, \
+               --lef $(LEF_DIR)/$(lef).lef)
+
 # Utilization is held on the routed tile, which the block's views need anyway
 tile-floorplan-check: $(TILE)/final.odb
-	python3 scripts/check_floorplan.py --level tile --def $(TILE)/final.def --routed \
-	  --settings $(TILE_CONFIG) --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+	python3 scripts/check_floorplan.py --level tile --def $(TILE)/final.def --routed --settings $(TILE_CONFIG) $(TILE_LEFS)
 
 TOP_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
               fakeram_256x64 fakeram_256x128,--lef $(LEF_DIR)/$(lef).lef) --lef $(TOP_TILE_LEF)
@@ -98,7 +99,23 @@ floorplan-check-faults: $(TOP)/detail_place.odb
 	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_faults/check.log || { echo "missed fault: $$item"; exit 1; }; \
 	done
 
-ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check
+# The spare check must fail on a tile that lacks one spare group, and on one
+# with a spare input taken off its tie net
+spare-check-faults: $(TILE)/detail_place.odb
+	@mkdir -p $(BUILD)/spare_faults
+	python3 scripts/plant_spare_faults.py $(TILE)/detail_place.def $(BUILD)/spare_faults/removed.def \
+	  $(BUILD)/spare_faults/floating.def
+	@for fault in removed:spares/groups floating:spares/ties; do \
+	  copy=$${fault%%:*}; item=$${fault#*:}; \
+	  if python3 scripts/check_floorplan.py --level tile --def $(BUILD)/spare_faults/$$copy.def \
+	      --settings $(TILE_CONFIG) $(TILE_LEFS) > $(BUILD)/spare_faults/$$copy.log 2>&1; then \
+	    echo "the spare check passed the $$copy tile"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL' $(BUILD)/spare_faults/$$copy.log; \
+	  grep -q "^FAIL  $$item" $(BUILD)/spare_faults/$$copy.log || { echo "missed fault: $$item on the $$copy tile"; exit 1; }; \
+	done
+
+ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check spare-check-faults
 
 ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
 

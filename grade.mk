@@ -53,7 +53,8 @@ grade-signoff: grade-build
 grade-checks: grade-build
 	$(GRADE_MAKE) tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
 	  tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault tile-floorplan-check \
-	  top-floorplan-check-routed tile-final-faults top-final-faults tile-eco-fault top-eco-fault grade-sram-duty
+	  top-floorplan-check-routed spare-check-faults tile-final-faults top-final-faults tile-eco-fault \
+	  top-eco-fault grade-sram-duty
 
 grade-handoff: grade-build
 	$(GRADE_MAKE) handoff handoff-check handoff-check-fault
