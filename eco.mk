@@ -89,7 +89,7 @@ eco-synth: $(ECO)/synth/synth.v
 ECO_START  := $(BUILD)/sft_top/final.odb
 ECO_LAYOUT := TOP_DIR=$(ECO) $(LAYOUT)
 
-.PHONY: top-eco-sram eco-views eco-checks eco-signoff eco-handoff eco-xcheck eco-floorplan-check \
+.PHONY: top-eco-sram eco-gds eco-views eco-checks eco-signoff eco-handoff eco-xcheck eco-floorplan-check \
         eco-bench
 
 $(ECO)/stamps/gates: $(ECO_START) FORCE
@@ -129,6 +129,9 @@ top-eco-sram: $(ECO)/final.odb
 # make of their own, with the checks and hand-off in folders of their own
 ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO) TOP_LAYOUT=eco TOP_SIGNOFF=$(ECO_SIGNOFF) \
   TOP_NETLIST=$(ECO)/synth/synth.v CHECKS=$(BUILD)/checks_eco HANDOFF_SDC=$(BUILD)/handoff_sdc_eco RELEASE=1.2
+
+eco-gds: $(ECO)/final.odb
+	$(ECO_MAKE) top-gds
 
 eco-views: $(ECO)/final.odb
 	$(ECO_MAKE) top-timing top-gds top-views

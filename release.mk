@@ -39,9 +39,9 @@ top-views: $(TOP_VIEWS)/sft_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)
 SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim \
                  top-scan-sim-fault tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
                  sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
-                 floorplan-check-faults tile-final-faults top-final-faults tile-eco-fault top-eco-fault \
-                 tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check eco-xcheck \
-                 eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \
+                 floorplan-check-faults spare-check-faults tile-final-faults top-final-faults tile-eco-fault \
+                 top-eco-fault tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check \
+                 eco-xcheck eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \
                  eco-sram-paths eco-power power-fitting power-fitting-fault drop-fitting drop-fitting-fault \
                  eco-handoff
 SIGNOFF_GRADE := grade-signoff grade-checks grade-power-fitting grade-drop-fitting grade-handoff
@@ -52,7 +52,6 @@ SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault grade-paths grade-pow
 signoff: $(SIGNOFF_FIRST) $(SIGNOFF_GRADE) $(SIGNOFF_BOTH)
 	@echo "signoff: every level and check ran"
 
-signoff-first: $(SIGNOFF_FIRST)
 signoff-grade: $(SIGNOFF_GRADE)
 
 # The two grades build in folders of their own and share only the patched
@@ -63,10 +62,26 @@ signoff-levels:
 	@$(MAKE) -j1 --no-print-directory signoff-first > $(BUILD)/logs/signoff-first.log 2>&1 & first=$$!; \
 	grade=0; $(MAKE) -j1 --no-print-directory signoff-grade > $(BUILD)/logs/signoff-grade.log 2>&1 || grade=$$?; \
 	wait $$first && first=0 || first=$$?; \
-	grep -h '^SIGNOFF' $(BUILD)/logs/signoff-first.log $(BUILD)/logs/signoff-grade.log || true; \
+	grep -h '^SIGNOFF' $(BUILD)/logs/signoff-first.log $(BUILD)/logs/signoff-eco.log \
+	  $(BUILD)/logs/signoff-grade.log 2>/dev/null || true; \
 	if [ $$first -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-first.log; fi; \
 	if [ $$grade -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-grade.log; fi; \
 	test $$first -eq 0 -a $$grade -eq 0
+
+# In the first grade, the changed block's sign-off runs beside the rest once
+# the tile is signed off and every layout it reads is built, so that the
+# two makes never build the same file.
+SIGNOFF_FIRST_LAYOUTS  = tile-signoff $(ECO)/final.odb eco-gds $(ECO)/synth/synth.v
+SIGNOFF_FIRST_REST     = $(filter-out $(SIGNOFF_FIRST_LAYOUTS) eco-signoff eco-power,$(SIGNOFF_FIRST))
+
+signoff-first:
+	$(MAKE) -j1 --no-print-directory $(SIGNOFF_FIRST_LAYOUTS)
+	@$(MAKE) -j1 --no-print-directory eco-signoff > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
+	rest=0; $(MAKE) -j1 --no-print-directory $(SIGNOFF_FIRST_REST) || rest=$$?; \
+	wait $$eco && eco=0 || eco=$$?; \
+	if [ $$eco -ne 0 ]; then tail -20 $(BUILD)/logs/signoff-eco.log; fi; \
+	test $$rest -eq 0 -a $$eco -eq 0
+	$(MAKE) -j1 --no-print-directory eco-power
 
 # Sign-off at the release bars, at which nothing may be open
 release:
