@@ -173,6 +173,10 @@ $(TILE)/final.gds: $(TILE)/stamps/gds
 	$(call run_logged,$(TILE)/logs/gds.log, \
 	  $(LAYOUT_PYTHON) scripts/def_to_gds.py --def $(TILE)/final.def $(TILE_GDS_INPUTS) --top sft_tile --out $@)
 
+$(TILE)/spares.png: $(TILE)/final.odb $(TILE)/final.gds scripts/spare_picture.py
+	$(call run_logged,$(TILE)/logs/spare_picture.log, \
+	  $(LAYOUT_PYTHON) scripts/spare_picture.py --gds $(TILE)/final.gds --def $(TILE)/final.def --out $@)
+
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
@@ -207,7 +211,7 @@ tile-scan-sim-fault: $(TILE)/final.odb
         tile-picture tile-place-equiv tile-early tile-place-faults tile-clean \
         tile-stitch tile-cts tile-route tile-eco tile-final tile-timing tile-gds tile-views \
         tile-routed-picture tile-scan-sim tile-scan-sim-fault tile-signoff tile-final-equiv \
-        tile-final-faults tile-eco-fault
+        tile-final-faults tile-eco-fault tile-spare-picture
 
 tile-synth:        $(TILE_NETLIST)
 tile-floorplan:    $(TILE)/floorplan.odb
@@ -231,6 +235,8 @@ tile-timing:       $(foreach mode,$(TILE_MODES),$(TILE)/timing.$(mode).rpt)
 tile-gds:          $(TILE)/final.gds
 tile-views:        $(TILE_VIEWS)/sft_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/sft_tile.$(corner).lib)
 tile-routed-picture: $(TILE)/routed.png
+tile-spare-picture: $(TILE)/spares.png
+	@tail -1 $(TILE)/logs/spare_picture.log | sed 's/^/    /'
 
 TILE_SIGNOFF := signoff/sft_tile$(GRADE_SUFFIX).toml
 
@@ -380,6 +386,7 @@ help:
 	@echo "tile-gds            $(TILE)/final.gds"
 	@echo "tile-views          abstract and timing views at each corner"
 	@echo "tile-routed-picture $(TILE)/routed.png"
+	@echo "tile-spare-picture  $(TILE)/spares.png"
 	@echo "tile-scan-sim       shift a pattern through the chains of the final netlist"
 	@echo "tile-scan-sim-fault break a chain and see the shift simulation fail"
 	@echo "tile-final-equiv    prove the final netlist against the synthesized one"
