@@ -45,7 +45,7 @@ SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim t
                  eco-sram-paths eco-power power-fitting power-fitting-fault drop-fitting drop-fitting-fault \
                  eco-handoff
 SIGNOFF_GRADE := grade-signoff grade-checks grade-power-fitting grade-drop-fitting grade-handoff
-SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault grade-paths grade-power
+SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault release-lef-compare grade-paths grade-power
 
 .PHONY: signoff-first signoff-grade signoff-levels
 
@@ -89,3 +89,20 @@ release:
 	$(MAKE) signoff-levels SIGNOFF_FLAGS=--release
 	$(MAKE) $(SIGNOFF_BOTH) SIGNOFF_FLAGS=--release
 	@echo "release: every level and check ran"
+
+# ------------------------------------------------------------------------------
+# Pins against the previous release
+# ------------------------------------------------------------------------------
+
+# The hand-off abstracts of both grades must keep every pin of release 1.4,
+# whose abstracts are kept as the reference
+RELEASE_REFERENCE := tests/reference/release_1.4
+
+.PHONY: release-lef-compare
+
+release-lef-compare:
+	$(MAKE) --no-print-directory lef-compare CHECKS=$(BUILD)/checks_release \
+	  LEF_COMPARE_PAIRS="$(RELEASE_REFERENCE)/sft_tile.lef:$(BUILD)/handoff/sft_tile/sft_tile.lef \
+	                     $(RELEASE_REFERENCE)/sft_top.lef:$(BUILD)/handoff/sft_top/sft_top.lef \
+	                     $(RELEASE_REFERENCE)/sft_tile.lef:$(BUILD)/handoff_1250/sft_tile/sft_tile.lef \
+	                     $(RELEASE_REFERENCE)/sft_top.lef:$(BUILD)/handoff_1250/sft_top/sft_top.lef"
