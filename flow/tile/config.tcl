@@ -82,6 +82,12 @@ set clock_buffers     {BUFx12_ASAP7_75t_R}
 set clock_max_skew    60
 set clock_max_slew    50
 
+# Reach of a clock buffer's centre from the nearest VDD strap (um), 0 for
+# none. The 1.25 GHz tile's static drop reached 1.04% of VDD at three clock
+# buffers midway between two straps, 1.02% with a reach of 2.7 um, and 0.80%
+# with 1.0 um. Release 1.2's tile measured 0.79% and keeps its layout.
+set clock_strap_reach [dict get {1125 0 1250 1.0} $::env(SFT_GRADE)]
+
 # Hold is repaired 12 ps past zero, because sign-off's extraction reads the
 # short scan paths a few ps faster than the flow does
 set hold_margin       12

@@ -25,6 +25,39 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# Clock buffers draw the most current of any cell, and a cluster of them
+# midway between two straps sets the tile's static drop. Each is moved to
+# within the reach of the nearest VDD strap, and legalized with the rest.
+if {$clock_strap_reach > 0} {
+  set block  [ord::get_db_block]
+  set reach  [expr {round($clock_strap_reach * [$block getDefUnits])}]
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $strap_layer} {
+        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set box    [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strap  [lindex $straps 0]
+    foreach x $straps {
+      if {abs($x - $centre) < abs($strap - $centre)} {
+        set strap $x
+      }
+    }
+    if {abs($centre - $strap) <= $reach} continue
+    set target [expr {$centre > $strap ? $strap + $reach : $strap - $reach}]
+    $inst setLocation [expr {[$box xMin] + $target - $centre}] [$box yMin]
+    incr moved
+  }
+  puts "clock buffers moved toward the straps: $moved"
+}
+
 # Port budgets count from the mean register arrival, which only exists once
 # the tree is built, so the SDC is read again.
 set ::clock_tree_built 1

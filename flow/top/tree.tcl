@@ -160,8 +160,9 @@ proc registers_behind {net} {
 
 # Adds delay buffers in front of a pin, each in front of the last, while
 # each one brings the mean arrival at the given registers nearer to the
-# target. A buffer that overshoots by more than the gap it closes is taken
-# back. Returns the buffers kept.
+# target. A buffer that overshoots by more than the gap it closes, or that
+# takes the latest register past the insertion limit, is taken back.
+# Returns the buffers kept.
 proc add_clock_delay {pin_name registers target location name} {
   set block   [ord::get_db_block]
   set added   {}
@@ -170,8 +171,9 @@ proc add_clock_delay {pin_name registers target location name} {
     begin_trial
     set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin_name] \
       -location $location -buffer_name ${name}_buffer -net_name $name]
-    set next [mean_arrival $registers]
-    if {abs($next - $target) >= abs($target - $arrival)} {
+    set next   [mean_arrival $registers]
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers { get_property $pin arrival_max_rise }]]
+    if {abs($next - $target) >= abs($target - $arrival) || $latest > $::insertion_limit} {
       end_trial -undo
       break
     }
