@@ -23,7 +23,7 @@ The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
 of the block and of the tile (section 9). These notes describe release 1.2,
 the block of release 1.1 with a clock gate in front of each of its ten
 SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
-Release Notes, section 3). Release 1.3 added a 1.25 GHz grade of the same
+Release Notes, section 4). Release 1.3 added a 1.25 GHz grade of the same
 block, which release 1.4 signs off and section 11 describes where it
 differs. Its outline, pins,
 supply straps and the place of every cell of release 1.1 are unchanged, and
@@ -743,7 +743,7 @@ either level), and its pin table is that of section 3, so it drops into the
 same place in the chip. Everything in sections 2 to 10 holds for the grade
 except the figures given here, all from run 030, which gave the same as run
 029, and the drop of section 11.3, from run 034. Release 1.4 signs the
-grade off at the release bars (ypsilanti-SFT Release Notes, section 1).
+grade off at the release bars (ypsilanti-SFT Release Notes, section 2).
 
 11.2 Timing
 -----------
@@ -838,3 +838,66 @@ arcs (run 030). The grade's tile view declares ``scan_out[3]`` the same
 signal as ``chain_out_data[43]`` inverted, because one scan chain ends on
 that output's flop. A timer then warns (STA-3792) that the next tile's two
 inputs carry one signal, and times them as two, which is pessimistic.
+
+12. Spare Cells
+===============
+
+12.1 Groups
+-----------
+
+Both levels carry groups of spare cells, so that a logic change after the
+base layers are fixed can be made in the metal layers alone. Each group is
+a run of ten RVT cells in one row: one ``SDFHx1`` flop, one ``AO22x1``, two
+``AO21x1``, one ``NAND2x1``, one ``NOR2x1``, one ``BUFx2``, two ``INVx1``
+and the ``TIELOx1`` that holds every input of the group low. Every output
+is open. The cells are named ``spare_gNNN_ROLE``, with the roles ``flop``,
+``ao22``, ``ao21a``, ``ao21b``, ``nand2``, ``nor2``, ``buf``, ``inv0``,
+``inv1`` and ``tielo``, and the tie net ``spare_gNNN_lo``
+(ypsilanti-SFT Design Plan, section 5.4). The groups on each level are
+given below.
+
+=======================  ===============================  ===============================
+Item                     Tile                             Block
+=======================  ===============================  ===============================
+Groups                   28, ``spare_g000`` to ``027``    244, ``spare_g000`` to ``243``
+Grid                     7 x 4, 15.0 x 14.6 um            22 x 21, 14.4 x 14.6 um
+Greatest cell distance   14.6 um                          14.3 um
+Limit                    17 um                            17 um
+=======================  ===============================  ===============================
+
+The distance is the Manhattan distance from the centre of a standard cell
+to the centre of the nearest group on the final layout of release 1.5,
+for the worse of the two grades. In the tile, group ``n`` stands at column
+``n mod 7`` and row ``n div 7`` of the grid, with centres at x = 8.58 +
+15.0 x column and y = 8.37 + 14.58 x row (um, R0), each within 0.2 um. The
+block numbers its grid groups row by row from the southwest corner, and
+grid points over the tiles, the SRAMs and the keep-out move to the nearest
+free rows within 7.5 um, or get no group. ``spare_g243`` is the one group
+added outside the grid, in the strip under the west strip buffer. The
+flow's report ``spares.rpt`` of each level lists every group's grid point
+and centre, and the names in the netlist and DEF give the rest.
+
+The spare flops are on no scan chain and in no clock tree, because their
+clock pins are tied. The register file's change of the plan, one more
+read-only register, finds 14 groups (12 in the 1.25 GHz grade) within
+40 um of the centre of the register file's registers.
+
+12.2 A change in the metal layers
+---------------------------------
+
+A change takes its cells from the groups nearest the logic that it
+touches. Each spare input that the change uses is taken off the group's
+tie net and joined to its new net, and each used output is joined to its
+load, whose old driver is cut loose in the same way. No cell is added,
+removed, moved or resized, so the base layers of the GDS stay as they
+are. The changed nets are routed again on the routed database, as the
+flow's ECO stage does, with the other wires left in place.
+
+The changed layout is signed off with the level's own configuration, with
+the changed RTL as the reference of the equivalence proof and the base
+layout's placement frozen, so that a moved or new cell fails the
+sign-off. A spare flop taken into use is clocked from the nearest leaf of
+the tree and stays off the scan chains, and the change's note must say
+so. The floorplan and scan check (``scripts/check_floorplan.py``) counts
+the groups whole by name, so after a change it must be given the groups
+that the change used up.

@@ -223,6 +223,95 @@ configuration and clock pins are on the spine edge. The chain and scan pins
 stand at the same offsets on the north and south edges, near the spine edge,
 so a column chains straight across each channel.
 
+5.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a logic change after the
+base layers are fixed can be made in the metal layers alone. A group is a
+run of ten cells in one row, all of the RVT flavour that makes up three
+quarters of the design's cells, at the drives that the design uses most.
+Every input is tied to the group's own tie cell and every output is left
+open. The cells are named ``spare_gNNN_ROLE``, by which later changes, the
+scan stitching and the checks find them. The group's cells are given in the
+table below.
+
+=========  ======================  =====  ===============================================
+Role       Cell                    Area   Use in a change
+=========  ======================  =====  ===============================================
+flop       ``SDFHx1``              0.365  one register, the design's own scan flop
+ao22       ``AO22x1``              0.131  a read-data or select term, or an AO21 with B1 = B2
+ao21a      ``AO21x1``              0.087  a read-data bit or a set term
+ao21b      ``AO21x1``              0.087  as ao21a
+nand2      ``NAND2x1``             0.087  decode
+nor2       ``NOR2x1``              0.087  decode
+buf        ``BUFx2``               0.073  a repeater for a long new wire
+inv0       ``INVx1``               0.044  inversion, or a constant 1 from its tied input
+inv1       ``INVx1``               0.044  as inv0
+tielo      ``TIELOx1``             0.044  holds every input of the group low
+Group                              1.050  width 3.888 um, 72 sites
+=========  ======================  =====  ===============================================
+
+The distance from a cell to its nearest group is set by the wire that a
+change in the metal layers can add to a path without resizing or moving
+the design's cells. The change routes the driving net to the spare and the
+spare's output to its load, so two wires of up to the distance d are added.
+An x1 cell at SS drives 6.4 ps/fF (``INVx1`` and ``AO22x1`` from 5.8 to
+11.5 fF), and the flow's signal wire estimate is 0.173 fF/um and
+32 ohm/um, so each um of wire adds 1.1 ps and the wire's own RC adds
+0.0028 ps/um\ :sup:`2`. The plan gives the two wires 5% of the faster
+grade's cycle, 40 ps of the 800 ps at SS, which a path that meets timing
+with that much slack can absorb.
+
+.. math::
+
+   2\,(1.107\,d + 0.0028\,d^2) \le 40\ \mathrm{ps} \quad\Rightarrow\quad d \le 17.4\ \mathrm{um}
+
+Every standard cell of each level must therefore lie within 17 um of the
+centre of a group, measured in Manhattan distance. The groups stand on a
+regular grid over the core, each on the free place in the rows nearest its
+grid point. Where macros leave free rows farther than 15.5 um from every
+grid group, such as the strip under the strip buffers, a group is added
+there, so that legalization can move a cell by up to 1.5 um without
+breaking the limit. The groups are placed after global placement and fixed, and the
+cells that global placement had put on their sites are legalized around
+them.
+
+==============================  ==============  ==============================================
+Item                            Tile            Block
+==============================  ==============  ==============================================
+Grid                            7 x 4           22 x 21, points over macros without a group
+Grid pitch                      15.0 x 14.6 um  14.4 x 14.6 um
+Groups on the grid              28              243
+Groups in gaps of the grid      0               1, under the west strip buffer
+Greatest cell distance, plan    17 um           17 um
+Spare cell area                 29.4 um2        256.1 um2
+Share of the rows               0.48%           0.80%
+Leakage at TT, 25 C             14.5 nW         126 nW
+==============================  ==============  ==============================================
+
+A group leaks 0.52 nW at TT and 7.0 nW at SS and 100 C, so the spares add
+no measurable share to either level's power. Their area counts toward the
+tile's utilization.
+
+The groups are sized for two changes. In the tile, a correction of a few
+gates and one register is made from the one group within 17 um of the
+cells that it touches. In the spine, one more read-only APB register takes
+a decode of one more word address of the 12-bit ``paddr``, about 14
+two-input gates and inverters, a 32-bit term added to ``prdata`` (32 AO21
+functions, each ``done & hit & data | prdata``) and a term that keeps
+``pslverr`` low for a read of that address. The register file sits in the
+south of the spine on the 100 MHz ``pclk``, whose paths can take far more
+wire than the fit clock's. Within 40 um of the centre of its registers lie
+14 groups in release 1.2's block and 12 in the grade's, which give at least
+36 AO21 functions and 48 decode cells, so the change fits with room.
+
+The spare flops are not stitched into the scan chains. Their clock pins
+are tied, so they could not shift, and a chain through them would have to
+be rerouted by every change that uses one. A flop taken into use by a
+change is left off the chains too, which the change must note. The scan
+stitching, the chain traces and the scan shift simulations leave the
+spares out by name.
+
 6. Clocks
 =========
 
