@@ -6,7 +6,105 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 puts spare cells into both levels of both grades as a new base
+layout. It changes no RTL and no function, and the pins, the outline and
+the sign-off limits stay as they were. The candidate is commit 8658d5c.
+Release 1.5 is not closed: no single ``make release`` has passed on it
+(section 1.3), so release 1.2 stays the 1.125 GHz hand-off and release 1.4
+the grade's until it does.
+
+1.1 Spare cells
+---------------
+
+Each level carries groups of ten tied RVT cells (one scan flop, an AO22,
+two AO21, a NAND2, a NOR2, a buffer, two inverters and the tie cell), 28 in
+the tile and 244 in the block, so that a change after the base layers are
+fixed can be made in the metal layers alone (ypsilanti-SFT Design Plan,
+section 5.4; ypsilanti-SFT Integration Notes, section 12). A stage after
+global placement places them on a grid and in the gaps that macros leave,
+and no cell of either level lies farther than 14.6 um from a group, against
+the plan's 17 um. The spare flops have tied clock pins and are on no scan
+chain. The sign-off's structure, equivalence and clock checks pass with the
+spares in and need no entry for them (runs/035_spare_cells.rst).
+
+1.2 Room in the grade's tile
+----------------------------
+
+The spares took the 1.25 GHz tile to 60.5% routed utilization, over the
+plan's 60%. Setup repair now gives its slack beyond the target back for
+area, and hold repair may use the HB delay cells, which took the tile to
+59.4% (3,639.0 um2 of cells) and release 1.2's to 58.7% (3,596.5 um2), from
+59.9% and 59.1% in run 034 (runs/036_grade_room.rst).
+
+The grade's tile then read 1.038% of static drop on VDD at sign-off,
+against its share of 1%, at three clock buffers clustered midway between
+two M5 straps. In the grade, the clock buffers are now kept within 1.0 um
+of a VDD strap, which gave 0.799% (VDD) and 0.790% (VSS) at 59.6%
+utilization. The moved tile changed the block's placement so that its
+spine took a fourth delay buffer and arrived up to 604.5 ps, over the
+595 ps limit, so a delay buffer that takes the latest register past the
+limit is now taken back. Release 1.2's tile and block route to the same
+DEFs as before both changes (runs/037_release.rst).
+
+1.3 Release run
+---------------
+
+Run 037 is ``make release THREADS=5`` in a fresh checkout of commit
+a480908 with an empty ``build/`` and ``HOME``, with the changed block's
+sign-off now beside the rest of the first grade. It did not pass. The
+grade's tile failed on its drop (section 1.2), which stopped the grade's
+half, and the first grade's block and changed block failed only the
+``record`` check, because the recorded figures were those of release 1.4's
+layouts. The figures were renewed with ``--record`` runs, the grade's tile
+was signed off again at commit 8658d5c, and the own checks of the first
+grade were run on the build of run 037, until the disk filled. The results
+at the release bars are given below.
+
+=================  ============================  ======================  ==========
+Level              Verdict                       Setup, hold             Power
+=================  ============================  ======================  ==========
+``sft_tile``       SIGNOFF PASS (run 037)        +18.1 ps, +0.4 ps       6.03 mW
+``sft_top``        every check but ``record``    +49.2 ps, +5.0 ps       86.23 mW
+``sft_top_eco``    every check but ``record``    +22.3 ps, +5.4 ps       59.76 mW
+``sft_tile_1250``  SIGNOFF PASS (8658d5c)        +10.0 ps, +4.9 ps       6.79 mW
+``sft_top_1250``   not signed off                --                      --        
+=================  ============================  ======================  ==========
+
+1.4 New checks
+--------------
+
+The checks below are new. Each must fail on its planted fault.
+
+================================  =====================================  ===================================
+Check                             Passes when                            Planted fault
+================================  =====================================  ===================================
+Spares in the floorplan check     group count and mix as planned, every  a group removed, a spare input
+                                  cell within 17 um of a group, inputs   left floating
+                                  tied, outputs open, none in a chain,
+                                  the tree or the keep-out
+Pins against release 1.4          both grades' hand-off abstracts keep   the moved-pin fault of the
+                                  every pin of release 1.4's             abstract comparison
+================================  =====================================  ===================================
+
+1.5 Open items
+--------------
+
+* No single ``make release`` has passed on release 1.5. ``sft_top`` and
+  ``sft_top_eco`` have no SIGNOFF PASS line with the renewed record, and
+  the grade's own checks and the drop in sustained fitting of both grades
+  did not run. The abstracts of both grades keep every pin of release
+  1.4's, compared by hand.
+* The planted hold fault of the block's ECO stage (``top-eco-fault``,
+  ``late``) could not be planted on the new block layout.
+* Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
+  an HB1 delay cell, against 4.5 ps in release 1.4.
+* The spares are sized for the plan's two changes, but no change has been
+  made with them.
+
+2. Release 1.4
 ==============
 
 The candidate for release 1.4 is commit 1a26ed9 of this repository. It
@@ -17,9 +115,9 @@ specification assumes for the drop. The layouts of both grades are those of
 release 1.3, unchanged. Release 1.2 stays the 1.125 GHz hand-off, and the
 grade's hand-off views now carry release 1.4. Run 034 is ``make release
 THREADS=7`` in a fresh checkout of the candidate with an empty ``build/``
-(section 1.3).
+(section 2.3).
 
-1.1 The reset sweep's check
+2.1 The reset sweep's check
 ---------------------------
 
 The testbench's reset sweep abandons a template read at the ``pclk`` edge at
@@ -43,19 +141,21 @@ run. The grade's rows left ``tb/pending``, which is now removed, and the
 grade's bench, gate-level, coverage and mutant checks pass in full at
 0.8 ns.
 
-1.2 Static drop in sustained fitting
+2.2 Static drop in sustained fitting
 ------------------------------------
 
 The sign-off computes the drop at the whole workload's power, in which the
 SRAMs of release 1.2 draw 5.35 mW in all against the 22 mW that the
 specification assumes. The drop is now also measured by sign-off runs of
-each level over the sustained-rate window of the workload, with each tile
-at its hottest in-place power in that window and each 256x128 SRAM raised
-to at least 3.0 mW (``make drop-fitting``, ``make grade-drop-fitting``; run
-033). The window and the counts are checked against the power measurement
-of ypsilanti-SFT Integration Notes, section 4.3. The drops are given below
-as a percentage of 0.70 V, VDD first, against the plan's shares and the
-specification's 3% per rail.
+each level over the sustained-rate window of the workload (``make
+drop-fitting``, ``make grade-drop-fitting``; run 033). At the block each
+tile counts the hottest in-place power of the eight in that window (9.12 mW,
+grade 10.48 mW), and each 256x128 SRAM is raised to at least 3.0 mW. The
+256x64 SRAMs already draw more than their 2.0 mW in the window and are
+counted as measured. The window and the counts are checked against the power
+measurement of ypsilanti-SFT Integration Notes, section 4.3. The drops are
+given below as a percentage of 0.70 V, VDD first, against the plan's shares
+and the specification's 3% per rail.
 
 ==========================  ======================  ==============================
 Level                       Sign-off, workload      Sustained fitting
@@ -72,23 +172,25 @@ Every level meets its share and every rail its 3%, so the grid of neither
 grade was changed. The grade's margins are small: 0.035 points in the
 tile, 0.165 at the block and 0.227 on VDD summed.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
-Run 034 is ``make release THREADS=7`` in a fresh checkout of commit
-1a26ed9 with an empty ``build/`` and an empty ``HOME``. It ran from start to end without a stop and
-exited 0 after 4 h 03 min. All
-five levels read SIGNOFF PASS at the release bars, with the figures of runs
-027 and 029, since no layout changed: ``sft_tile`` (+33.5 ps setup, +4.5 ps
-hold, 5.98 mW), ``sft_top`` (+58.2 ps, +6.6 ps, 85.84 mW), ``sft_top_eco``
-(+51.9 ps, +7.0 ps, 59.37 mW, frozen 8 of 8), ``sft_tile_1250`` (+21.3 ps,
-+5.9 ps, 6.82 mW) and ``sft_top_1250`` (+16.5 ps, +9.4 ps, 66.99 mW). The
-drop in sustained fitting gave run 033's figures on both grades. Every own
-check of release 1.3 ran again on both grades and passed, every planted
-fault failed, and both hand-offs were built and read back
-(runs/034_release.rst).
+Run 034 is ``make release THREADS=7`` in a fresh checkout of commit 1a26ed9
+with an empty ``build/`` and an empty ``HOME``. It ran from start to end
+without a stop and exited 0 after 4 h 03 min. All five levels read SIGNOFF
+PASS at the release bars, with the figures of runs 027 and 029, since no
+layout changed: ``sft_tile`` (+33.5 ps setup, +4.5 ps hold, 5.98 mW),
+``sft_top`` (+58.2 ps, +6.6 ps, 85.84 mW), ``sft_top_eco`` (+51.9 ps, +7.0
+ps, 59.37 mW, frozen 8 of 8), ``sft_tile_1250`` (+21.3 ps, +5.9 ps, 6.82 mW)
+and ``sft_top_1250`` (+16.5 ps, +9.4 ps, 66.99 mW). The drop in sustained
+fitting gave run 033's figures on both grades. Every own check of release
+1.3 ran again on both grades and passed, every planted fault failed, and
+both hand-offs were built and read back (runs/034_release.rst). Besides the
+layout checks of section 3.6, these include the four-state check, the wrap
+testbench, the SRAM clock checker, and the corner trial, orientation check
+and SDC port slacks of the hand-off read-back.
 
-1.4 New checks
+2.4 New checks
 --------------
 
 Each check below is part of ``make release``, and each was seen to fail on
@@ -99,11 +201,11 @@ Check                             Result                                  Seen t
 ================================  ======================================  ======================================
 reset sweep of the testbench      ``reset_both`` passes at 0.8 ns         a completed read recorded as
                                                                           abandoned (sign-off ``faults``)
-drop in sustained fitting         section 1.2                             a window 1 ns off, a block without
+drop in sustained fitting         section 2.2                             a window 1 ns off, a block without
                                                                           the SRAM addition
 ================================  ======================================  ======================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The open item of release 1.3 on the reset sweep is closed. No item is
@@ -111,7 +213,7 @@ added. The sustained-fitting power and the tile counts of the drop runs
 rest on the project's own measurement of the window, and the SRAM figures
 on the macros' typical-only views.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 The candidate for release 1.3 is commit f597871 of this repository. It adds
@@ -138,12 +240,12 @@ section 2).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
-exactly 0.8 ns on a tie in the locked testbench (section 2.5), so bench,
+exactly 0.8 ns on a tie in the locked testbench (section 3.5), so bench,
 gatesim, coverage and mutants stand open in ``tb/pending`` and the grade's
 verdict is SIGNOFF OPEN. An open item fails the release bars, so the grade
 was signed off without them.
 
-2.1 The grade
+3.1 The grade
 -------------
 
 The fit clock's period is now a setting. ``constraints/grade.tcl`` gives the
@@ -165,7 +267,7 @@ level above the nearest leaf, and is brought to the spine registers' target
 by delay buffers, so the SRAM clock pins are balanced with the rest of
 ``clk``.
 
-2.2 Closure
+3.2 Closure
 -----------
 
 Release 1.2's routed layouts, timed at 0.8 ns, missed setup by 59.2 ps in
@@ -216,7 +318,7 @@ Tile views against extraction    within 5 ps                  0.6 ps worst arc
 The outline, channels, layers and keep-out are release 1.2's, and the
 floorplan check of both routed levels passed.
 
-2.3 Outline and pins against release 1.2
+3.3 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make grade-lef-compare`` compares the grade's hand-off LEF of each level
@@ -227,7 +329,7 @@ own release 1.2 hand-off. The check failed on a tile pin
 moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
 integration notes, held to the hand-off views, is unchanged.
 
-2.4 Power
+3.4 Power
 ---------
 
 Before the grade's first sign-off run, its power was estimated from release
@@ -246,7 +348,7 @@ the signed-off layouts. In run 030, in sustained fitting, release 1.2 drew
 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release 1.2's
 notes estimated.
 
-2.5 The reset sweep at 0.8 ns
+3.5 The reset sweep at 0.8 ns
 -----------------------------
 
 The testbench's ``reset_both`` run sweeps the start of a reset over a
@@ -259,7 +361,7 @@ read only when it ended after the reset started, so it fails four of its
 0.8001 ns and at 0.8889 ns. The bench is locked, so the run stays at 0.8 ns,
 and its misses stand in ``tb/pending`` for the grade's configurations only.
 
-2.6 New checks
+3.6 New checks
 --------------
 
 Each check below is part of ``make signoff`` unless marked, and each was
@@ -274,7 +376,7 @@ path classes                      every class of the grade positive       a tabl
 summed drop                       2.05%, within 3%                        a tile drop of 2.5%
 grade's design description        period of the limits and of the         the 1.125 GHz limits against the
                                   constraints agree                       1.25 GHz grade
-measured power                    section 2.4                             a tile without SPEF, a period the
+measured power                    section 3.4                             a tile without SPEF, a period the
                                                                           SDC does not give, a run whose
                                                                           period differs from the simulated
                                                                           one (once, on a working build)
@@ -286,11 +388,11 @@ two faults, the views against extraction and their fault, the floorplan
 checks, the final-stage and ECO faults, the chip-enable duty count of the
 gated netlist, and the hand-off read-back with its faults.
 
-2.7 Open items added
+3.7 Open items added
 --------------------
 
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
-  which the locked testbench fails on a tie (section 2.5).
+  which the locked testbench fails on a tie (section 3.5).
 * The sustained-fitting power is a measurement of the project's own, with
   the tiles' activity in place, while the sign-off counts each tile at its
   own run's power. Over the whole workload the two differ by about 15%,
@@ -298,7 +400,7 @@ gated netlist, and the hand-off read-back with its faults.
 * The grade's SRAM figures rest on the same typical-only views as release
   1.2's.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 6fa7583 of this repository. It is the block of
@@ -313,7 +415,7 @@ layouts, and built and read back the hand-off views of the changed block.
 All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
 release 1.0 (commit 9213fd8) stay buildable from their commits.
 
-3.1 The change
+4.1 The change
 --------------
 
 The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
@@ -355,7 +457,7 @@ The flow scripts and constraints of release 1.1 did not change, and make
 rebuilds release 1.1's routed block as before. The block's repair and final
 stages run unchanged in the change's own folder (``build/sft_top_eco``).
 
-3.2 Clock arrival at the SRAMs
+4.2 Clock arrival at the SRAMs
 ------------------------------
 
 The tap point of each gate was chosen to keep the SRAM clock arrivals near
@@ -379,7 +481,7 @@ tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
 change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
 FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 
-3.3 Paths through the gates
+4.3 Paths through the gates
 ---------------------------
 
 Every path that the gates touch was read in both layouts
@@ -417,7 +519,7 @@ worst setup path at SS (51.9 ps in the sign-off, against 58.2 ps on another
 path in release 1.1). No path needed repair, and no target or budget was
 relaxed.
 
-3.4 Sign-off of the change
+4.4 Sign-off of the change
 --------------------------
 
 ``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
@@ -429,7 +531,7 @@ ten cells to the tree, and the routing layers M1 to M7 because the changed
 nets are routed again. The design's RTL is the patched copy, and
 ``files.synth`` is its synthesized netlist, so the equivalence check proves
 the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
-61.7 mW (section 3.5). The figures of the frozen check in run 027 are given
+61.7 mW (section 4.5). The figures of the frozen check in run 027 are given
 below.
 
 ============================  ======
@@ -445,7 +547,7 @@ nets rerouted                 44
 The sign-off counts 44 rerouted nets against the stage's 35, because it
 also counts nets whose wires the router moved beside the changed ones.
 
-3.5 Power
+4.5 Power
 ---------
 
 Each SRAM's chip-enable duty in the workload was counted on release 1.1's
@@ -474,13 +576,13 @@ its worst point lies in a tile in both layouts. The workload run includes
 the template load, in which the copies are written in turn. Over the run's
 measured part of sustained fitting alone, the same count estimates 77.7 mW.
 
-3.6 New checks
+4.6 New checks
 --------------
 
 Each check below is part of ``make signoff``, and those marked CI also of
 ``make ci``. Each was seen to fail on the input given, except the
 four-state check, for which no fault was planted. The path table joined
-``make signoff`` after commit 6fa7583 (section 3.3).
+``make signoff`` after commit 6fa7583 (section 4.3).
 
 ===============================  ======================================  ======================================
 Check                            Result in run 027                       Seen to fail on
@@ -492,8 +594,8 @@ duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release
                                  none with the chip enable low           clocked over 31,000 times with its
                                                                          enable low
 four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
-SRAM clock arrivals              table of section 3.2                    a table without ten SRAMs
-SRAM paths                       table of section 3.3, no negative       a negative slack
+SRAM clock arrivals              table of section 4.2                    a table without ten SRAMs
+SRAM paths                       table of section 4.3, no negative       a negative slack
                                  slack
 ===============================  ======================================  ======================================
 
@@ -502,11 +604,13 @@ The checks of the block layout ran on the changed block as on release
 flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
 floorplan check of the routed block, the hand-off read-back and its faults.
 
-3.7 Hand-off files against release 1.1
+4.7 Hand-off files against release 1.1
 --------------------------------------
 
-Each of the 31 hand-off files of run 027 was compared with that of run 026,
-with the results below.
+``make eco-handoff`` collects the views of release 1.2 in ``build/handoff``,
+and ``make handoff`` alone still collects those of release 1.1's block. Each
+of the 31 hand-off files of run 027 was compared with that of run 026, with
+the results below.
 
 ==============================  ======================================================
 Files                           Against release 1.1
@@ -528,7 +632,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 ``RELEASE``                     release 1.2
 ==============================  ======================================================
 
-3.8 Open items added
+4.8 Open items added
 --------------------
 
 * The SRAM clock checker runs in a testbench top of its own, because the
@@ -544,7 +648,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 * The power goal rests on the whole workload run, whose template load keeps
   most SRAMs disabled. In sustained fitting the block draws more.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -557,7 +661,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-4.1 Changes in the views
+5.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -581,11 +685,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 4.3 checked it. The SDC is written per
+stated because the trial of section 5.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-4.2 What did not change
+5.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -593,7 +697,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-4.3 New checks
+5.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -621,7 +725,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-4.4 Open items added
+5.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -634,7 +738,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -647,7 +751,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-6. Deliverables
+7. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -684,7 +788,7 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-7. Targets
+8. Targets
 ==========
 
 The targets of the specification are given below against the figures of
@@ -725,7 +829,7 @@ Power of the change (goal)       at most 61.7 mW              59.37 mW in the wo
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-8. Estimates
+9. Estimates
 ============
 
 The following figures are estimates, for the reasons given.
@@ -748,12 +852,12 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
 and 1.2 except where an item says otherwise. The block of release 1.2 was
-checked as that of release 1.1, with the checks of section 3.6 added.
+checked as that of release 1.1, with the checks of section 4.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -771,7 +875,7 @@ checked as that of release 1.1, with the checks of section 3.6 added.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 4.3), not by a sign-off in MX.
+  placement in a chip (section 5.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -786,12 +890,12 @@ checked as that of release 1.1, with the checks of section 3.6 added.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-10. Known weaknesses
+11. Known weaknesses
 ====================
 
 The following stay open after releases 1.0 to 1.2. None of them is a
 failing check. Those that releases 1.2 and 1.1 added are listed in sections
-3.8 and 4.4.
+4.8 and 5.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -804,12 +908,16 @@ failing check. Those that releases 1.2 and 1.1 added are listed in sections
 * The wrap of the counters and of the plane sequence number is tested by a
   testbench of its own that presets them, not by the sign-off testbench.
 * A run pulse shorter than the synchronizer is not tested.
-* The ECO stage found nothing to repair in the release layouts, so its
-  repair path has run only on planted faults (run 023). Release 1.2 put a
-  functional change through the stages after routing (the gate stage, then
-  the repair and final stages), with no timing repair needed.
+* The ECO stage, between routing and the final stage, times each level in
+  both modes at SS and FF, repairs a miss with sized or inserted cells and
+  reroutes only the changed nets. It found nothing to repair in the release
+  layouts, so its repair path has run only on planted faults, a setup fault
+  in the tile and a hold fault in the block, which it closed with no routing
+  violation left (run 023). Release 1.2 put a functional change through the
+  stages after routing (the gate stage, then the repair and final stages),
+  with no timing repair needed.
 
-11. Hand-off read-back
+12. Hand-off read-back
 ======================
 
 ``make handoff-check`` read the views of the release back as an integrator

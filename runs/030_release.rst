@@ -135,7 +135,7 @@ passed in 1,414 s (23.6 min): function 952 s, layout 1,402 s, grade 539 s.
   later commits that change nothing built (section 2).
 * The first half's exit status was not kept (section 2).
 * The grade's four sign-off groups on the ``reset_both`` run at 0.8 ns stay
-  open (ypsilanti-SFT Release Notes, section 2.5).
+  open (ypsilanti-SFT Release Notes, section 3.5).
 * The frozen check's start is still release 1.1's final DEF: the sign-off
   command's own openroad, tried again on the .odb during this run, still
   reports "incompatible database schema revision 0.139 > 0.129".

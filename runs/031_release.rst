@@ -71,7 +71,7 @@ power in sustained fitting      release 1.2 50.38 / 106.13 mW, grade
 =========================
 
 * The grade's four sign-off groups on the ``reset_both`` run at 0.8 ns stay
-  open (ypsilanti-SFT Release Notes, section 2.5).
+  open (ypsilanti-SFT Release Notes, section 3.5).
 * The frozen check's start is still release 1.1's final DEF; the sign-off
   command's own openroad cannot read the .odb (run 030, section 6).
 * CI was not run inside this run; it ran afterwards on the commit of this

@@ -31,3 +31,6 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 032_reset_tie,aea5815,bench,16.5,0.0,9.4,0,0,4217.1
 033_drop_fitting,8487ebc,ir,16.5,0.0,9.4,0,0,4217.1
 034_release,1a26ed9,signoff,16.5,0.0,9.4,0,0,4217.1
+035_spare_cells,90bf649,final,7.4,0.0,13.1,0,0,4469.6
+036_grade_room,2de75c1,final,5.4,0.0,7.5,0,0,3639.0
+037_release,8658d5c,signoff,10.0,0.0,4.9,0,0,3650.4
