@@ -15,15 +15,15 @@ sft_tile,timed_endpoints,22096
 sft_tile,wire_length_um,97504.7
 sft_tile_1250,bench_cycles,39717
 sft_tile_1250,bench_fits_per_kcycle,500
-sft_tile_1250,cell_area_um2,3664.51
+sft_tile_1250,cell_area_um2,3650.44
 sft_tile_1250,core_area_um2,6122.2
 sft_tile_1250,die_area_um2,6479.59
 sft_tile_1250,excepted_endpoints,0
 sft_tile_1250,exceptions,2
-sft_tile_1250,hold_slack_ns,0.005901
+sft_tile_1250,hold_slack_ns,0.004932
 sft_tile_1250,period_ns,0.8
 sft_tile_1250,power_mw,6.82432
-sft_tile_1250,setup_slack_ns,0.021318
+sft_tile_1250,setup_slack_ns,0.009996
 sft_tile_1250,synth_cells,16917
 sft_tile_1250,timed_endpoints,22096
 sft_tile_1250,wire_length_um,104110
@@ -44,16 +44,16 @@ sft_top,timed_endpoints,21204
 sft_top,wire_length_um,366427
 sft_top_1250,bench_cycles,39717
 sft_top_1250,bench_fits_per_kcycle,500
-sft_top_1250,cell_area_um2,4280.66
+sft_top_1250,cell_area_um2,4485.46
 sft_top_1250,core_area_um2,96821.5
 sft_top_1250,die_area_um2,96992.2
 sft_top_1250,excepted_endpoints,3356
 sft_top_1250,exceptions,15
-sft_top_1250,hold_slack_ns,0.009362
+sft_top_1250,hold_slack_ns,0.011119
 sft_top_1250,max_delays_ns,10.8
 sft_top_1250,period_ns,0.8
 sft_top_1250,power_mw,66.9759
-sft_top_1250,setup_slack_ns,0.016517
+sft_top_1250,setup_slack_ns,0.008489
 sft_top_1250,synth_cells,19744
 sft_top_1250,timed_endpoints,21224
 sft_top_1250,wire_length_um,377296
