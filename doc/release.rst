@@ -70,7 +70,7 @@ Level              Verdict                       Setup, hold             Power
 ``sft_top``        every check but ``record``    +49.2 ps, +5.0 ps       86.23 mW
 ``sft_top_eco``    every check but ``record``    +22.3 ps, +5.4 ps       59.76 mW
 ``sft_tile_1250``  SIGNOFF PASS (8658d5c)        +10.0 ps, +4.9 ps       6.79 mW
-``sft_top_1250``   not signed off                --                      --        
+``sft_top_1250``   every check but ``record``    +8.5 ps, +11.1 ps       66.73 mW
 =================  ============================  ======================  ==========
 
 1.4 New checks
@@ -92,8 +92,11 @@ Pins against release 1.4          both grades' hand-off abstracts keep   the mov
 1.5 Open items
 --------------
 
-* No single ``make release`` has passed on release 1.5. ``sft_top`` and
-  ``sft_top_eco`` have no SIGNOFF PASS line with the renewed record, and
+* No single ``make release`` has passed on release 1.5. ``sft_top``,
+  ``sft_top_eco`` and ``sft_top_1250`` passed every check but ``record``
+  and have no SIGNOFF PASS line with the renewed record
+  (``sft_top_1250``'s synthesized cell count, 18,665 against 19,744, was
+  not renewed), and
   the grade's own checks and the drop in sustained fitting of both grades
   did not run. The abstracts of both grades keep every pin of release
   1.4's, compared by hand.

@@ -87,7 +87,17 @@ the release bars:
 with setup +10.0 ps, hold +4.9 ps, 6.79 mW and 0.799% of drop. The figures
 of ``sft_tile``, ``sft_top`` and ``sft_top_eco`` were renewed by
 ``--record --only placement,slack`` runs on run 037's layouts.
-The grade's block was not signed off in this run.
+The grade's block at the same commit passed every check at the release
+bars but ``record``, with setup +8.5 ps, hold +11.1 ps, 66.73 mW and
+1.18% of drop:
+
+.. code-block:: text
+
+   fail synth_cells: 18665, recorded as 19744 (within 395)
+   SIGNOFF FAIL sft_top_1250 (not signed off): 29 passed; failed: record; ...
+
+Its cell area and slacks had been renewed by a ``--record --only
+placement,slack`` run beside it, but not its synthesized cell count.
 
 The first grade's own checks then ran on run 037's build. The scan shift
 simulations of both levels passed and their broken chains failed, the views
