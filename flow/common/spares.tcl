@@ -195,6 +195,28 @@ proc spare_create_group {number x y orient} {
   return $insts
 }
 
+# Creates group number at a place found by spare_nearest_place for the point
+# (x, y), writes its line to the report channel, and takes its span out of
+# the free segments (named by segments_var in the caller). Returns the
+# group's centre.
+proc spare_put_group {segments_var place number x y width channel} {
+  upvar 1 $segments_var segments
+  set scale [[ord::get_db_block] getDefUnits]
+  lassign $place index left
+  lassign [lindex $segments $index] sy a b orient origin site height
+  spare_create_group $number $left $sy $orient
+  set cx [expr {$left + $width / 2}]
+  set cy [expr {$sy + $height / 2}]
+  puts $channel [format "%s%03d %9.3f %9.3f %9.3f %9.3f %8.3f" $::spare_prefix $number \
+    [expr {double($x) / $scale}] [expr {double($y) / $scale}] [expr {double($cx) / $scale}] \
+    [expr {double($cy) / $scale}] [expr {double(abs($cx - $x) + abs($cy - $y)) / $scale}]]
+  set rest {}
+  if {$left > $a} { lappend rest [list $sy $a $left $orient $origin $site $height] }
+  if {$left + $width < $b} { lappend rest [list $sy [expr {$left + $width}] $b $orient $origin $site $height] }
+  set segments [concat [lreplace $segments $index $index] $rest]
+  return [list $cx $cy]
+}
+
 # Places groups at the points of a grid of nx by ny cells over the core, each
 # on the nearest free place within radius um, and no two groups closer than
 # half a pitch. Writes one line a group to the report. Returns the count.
@@ -224,21 +246,8 @@ proc place_spare_groups {nx ny radius report_file} {
         incr skipped
         continue
       }
-      lassign $place index left
-      lassign [lindex $segments $index] sy a b orient origin site height
-      set cx [expr {$left + $width / 2}]
-      set cy [expr {$sy + $height / 2}]
-      spare_create_group $number $left $sy $orient
-      lappend placed [list $cx $cy]
-      puts $channel [format "%s%03d %9.3f %9.3f %9.3f %9.3f %8.3f" $::spare_prefix $number \
-        [expr {double($gx) / $scale}] [expr {double($gy) / $scale}] [expr {double($cx) / $scale}] \
-        [expr {double($cy) / $scale}] [expr {double(abs($cx - $gx) + abs($cy - $gy)) / $scale}]]
+      lappend placed [spare_put_group segments $place $number $gx $gy $width $channel]
       incr number
-      # The segment loses the group's span
-      set rest {}
-      if {$left > $a} { lappend rest [list $sy $a $left $orient $origin $site $height] }
-      if {$left + $width < $b} { lappend rest [list $sy [expr {$left + $width}] $b $orient $origin $site $height] }
-      set segments [concat [lreplace $segments $index $index] $rest]
     }
   }
   close $channel
@@ -308,20 +317,8 @@ proc fill_spare_gaps {first limit step report_file} {
     if {$place eq ""} {
       error "spares: no free place near [expr {double($x) / $scale}] [expr {double($y) / $scale}] um"
     }
-    lassign $place index left
-    lassign [lindex $segments $index] sy a b orient origin site height
-    spare_create_group $number $left $sy $orient
-    set cx [expr {$left + $width / 2}]
-    set cy [expr {$sy + $height / 2}]
-    lappend groups [list $cx $cy]
-    puts $channel [format "%s%03d %9.3f %9.3f %9.3f %9.3f %8.3f" $::spare_prefix $number \
-      [expr {double($x) / $scale}] [expr {double($y) / $scale}] [expr {double($cx) / $scale}] \
-      [expr {double($cy) / $scale}] [expr {double(abs($cx - $x) + abs($cy - $y)) / $scale}]]
+    lappend groups [spare_put_group segments $place $number $x $y $width $channel]
     incr number
-    set rest {}
-    if {$left > $a} { lappend rest [list $sy $a $left $orient $origin $site $height] }
-    if {$left + $width < $b} { lappend rest [list $sy [expr {$left + $width}] $b $orient $origin $site $height] }
-    set segments [concat [lreplace $segments $index $index] $rest]
   }
   close $channel
   puts "spares: [expr {$number - $first}] groups added in gaps of the grid"
