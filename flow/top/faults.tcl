@@ -91,8 +91,8 @@ switch $::env(FAULT) {
     }
   }
   late {
-    # The leaf buffer that clocks the capture flop of the worst hold path at
-    # FF set to BUFx4, so that its flops are clocked late and paths into them
+    # The leaf buffer that clocks the spine flop of the worst hold path at
+    # FF made weaker, so that its flops are clocked late and paths into them
     # miss hold. Its nets are routed again, so that the copy is a sound
     # routed layout.
     set ::clock_tree_built 1
@@ -101,16 +101,43 @@ switch $::env(FAULT) {
     set_layout_rc $signal_layers $clock_layers
     set spef $::env(FAULT_DIR)/plant.spef
     read_extracted_parasitics $spef
-    set worst [lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack] 0]
-    set end   [get_full_name [lindex [[$worst path] pins] 0]]
-    set flop [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+    # The worst hold endpoint may be a tile's pin, so the first spine flop
+    # among the worst endpoints is taken
+    set flop NULL
+    foreach path_end [find_timing_paths -path_delay min -corner ff -sort_by_slack \
+                        -group_path_count 50 -endpoint_path_count 1] {
+      set end  [get_full_name [get_property $path_end endpoint]]
+      set inst [$block findInst [string range $end 0 [expr {[string last / $end] - 1}]]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+        set flop $inst
+        break
+      }
+    }
+    if {$flop eq "NULL"} {
+      error "no spine flop among the 50 worst hold endpoints"
+    }
     foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set leaf [$iterm getInst]
       }
     }
+    # The strongest buffer that makes the block miss hold by 3 ps at FF, so
+    # that the ECO stage has a miss to repair however much room the layout
+    # gives
     global_route -start_incremental
-    $leaf swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set late_master ""
+    foreach master {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      set slack [worst_slack -min -corner ff]
+      puts [format "%s on %s: hold slack at FF %.1f ps" $master [$leaf getName] $slack]
+      if {$slack < -3} {
+        set late_master $master
+        break
+      }
+    }
+    if {$late_master eq ""} {
+      error "no leaf buffer makes [$leaf getName]'s flops miss hold"
+    }
     set nets {}
     foreach iterm [$leaf getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -120,7 +147,7 @@ switch $::env(FAULT) {
     destroy_wires $nets
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer
-    puts "set [$leaf getName] to BUFx4, clocking [$flop getName]"
+    puts "set [$leaf getName] to $late_master, clocking [$flop getName]"
     puts [format "hold slack at FF now %.1f ps" [worst_slack -min -corner ff]]
     file delete $spef
   }
