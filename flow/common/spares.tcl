@@ -325,6 +325,22 @@ proc fill_spare_gaps {first limit step report_file} {
   return [expr {$number - $first}]
 }
 
+# The spare stage of a level, on its placed database: the grid's groups, the
+# groups in its gaps, their protection and supplies, and the whole-group
+# check against the plan's count (spare_grid, spare_radius, spare_gap and
+# spare_groups in the level's configuration)
+proc add_spare_groups {report_file} {
+  global spare_grid spare_radius spare_gap spare_groups
+  set groups [place_spare_groups {*}$spare_grid $spare_radius $report_file]
+  incr groups [fill_spare_gaps $groups $spare_gap 2.0 $report_file]
+  protect_spares
+  global_connect
+  check_spares $groups
+  if {$groups != $spare_groups} {
+    record_failure "spares: $groups groups placed, the plan has $spare_groups"
+  }
+}
+
 # Gates and tie nets keep dont_touch, so that repair neither sizes nor
 # removes the gates, nor splits a tie net into a tie cell a pin. The flops
 # stay free, since the tree builder stops on a dont_touch flop; their clock
