@@ -17,8 +17,9 @@ name    = "sft_top_1250_fitting"
 from_ns = 27097.6
 to_ns   = 31189.6
 
-# Each tile stands for its highest in-place power in the window, 10.474 mW
-# (u_tile6, power-fitting of the grade). The least used 256x128 SRAM takes
+# Each tile counts at least its highest in-place power in the window,
+# 10.424 mW (u_tile6, power-fitting of the grade in release 1.5; 10.474 mW
+# before the spares). The least used 256x128 SRAM takes
 # 2.372 mW in the window, so each gets 0.63 mW more. The 256x64 SRAMs take
 # 2.61 mW or more and get nothing.
 [power.macro_mw]
