@@ -227,10 +227,11 @@ The figures above rest on the whole workload, which spends most of its
 cycles loading templates. The state that draws most is sustained fitting
 (section 4.3). The drop in that state is computed by sign-off runs of each
 level over the workload's sustained-rate window (``make drop-fitting``),
-with each tile at its hottest power in place in the window (9.12 mW) and
-each SRAM at no less than the 2.0 mW (256x64) and 3.0 mW (256x128) that the
-specification assumes. The block then draws 108.18 mW. The drops of run 034
-are given below, on the same grid, feeds and corner.
+with each tile at no less than its hottest power in place in the window
+(9.13 mW) and each SRAM at no less than the 2.0 mW (256x64) and 3.0 mW
+(256x128) that the specification assumes. The block then draws 108.36 mW.
+The drops of run 034 (release 1.4) and run 038 (release 1.5, with the
+spares) are given below, on the same grid, feeds and corner.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
@@ -239,8 +240,15 @@ VDD    0.84%, 5.91 mV    1.60%, 11.2 mV    2.44%, 17.1 mV    0.56%, 3.9 mV
 VSS    0.81%, 5.65 mV    1.47%, 10.3 mV    2.28%, 16.0 mV    0.72%, 5.0 mV
 =====  ================  ================  ================  =======================
 
-The chip should plan its grid for the remainder in sustained fitting, 0.56%
-of the supply on VDD, since the block can fit at the sustained rate for as
+=====  ================  ================  ================  =======================
+Rail   Tile, run 038     Top, run 038      Block, summed     Left of 3% for the chip
+=====  ================  ================  ================  =======================
+VDD    0.87%, 6.07 mV    1.60%, 11.2 mV    2.47%, 17.3 mV    0.53%, 3.7 mV
+VSS    0.84%, 5.87 mV    1.48%, 10.3 mV    2.32%, 16.2 mV    0.68%, 4.8 mV
+=====  ================  ================  ================  =======================
+
+The chip should plan its grid for the remainder in sustained fitting, 0.53%
+of the supply on VDD in release 1.5, since the block can fit at the sustained rate for as
 long as strips arrive.
 
 4.3 Power
@@ -800,7 +808,8 @@ should budget 121 mW at TT for the grade in sustained fitting, against
 106 mW for release 1.2. The static drop of the grade over the whole
 workload is 0.86% in the tile and 1.19% in the top, 2.05% summed. In
 sustained fitting, computed as in section 4.2 with each tile at 10.48 mW,
-the block draws 122.35 mW, and the drops of run 034 are given below.
+the block draws 122.35 mW, and the drops of run 034 are given below, with
+those of run 038 (release 1.5, 122.36 mW) after them.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
@@ -809,10 +818,18 @@ VDD    0.94%, 6.57 mV    1.83%, 12.8 mV    2.77%, 19.4 mV    0.23%, 1.6 mV
 VSS    0.96%, 6.75 mV    1.69%, 11.8 mV    2.66%, 18.6 mV    0.34%, 2.4 mV
 =====  ================  ================  ================  =======================
 
-The grade leaves the chip 0.23% of the supply on VDD in sustained fitting,
-against 0.56% with release 1.2, so a chip that takes the grade needs a
-stiffer grid above the block, or must count its own drop from the M9
-straps within 1.6 mV.
+=====  ================  ================  ================  =======================
+Rail   Tile, run 038     Top, run 038      Block, summed     Left of 3% for the chip
+=====  ================  ================  ================  =======================
+VDD    0.91%, 6.38 mV    1.84%, 12.8 mV    2.75%, 19.2 mV    0.25%, 1.8 mV
+VSS    0.87%, 6.12 mV    1.69%, 11.9 mV    2.57%, 18.0 mV    0.43%, 3.0 mV
+=====  ================  ================  ================  =======================
+
+The grade leaves the chip 0.23% (release 1.4) and 0.25% (release 1.5) of
+the supply on VDD in sustained fitting, against 0.56% and 0.53% with the
+first grade, so a chip that takes the grade needs a stiffer grid above the
+block, or must count its own drop from the M9 straps within 1.6 mV (1.8 mV
+in release 1.5).
 
 11.4 Hand-off SDC
 -----------------

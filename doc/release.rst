@@ -11,10 +11,11 @@ ypsilanti-SFT Release Notes
 
 Release 1.5 puts spare cells into both levels of both grades as a new base
 layout. It changes no RTL and no function, and the pins, the outline and
-the sign-off limits stay as they were. The candidate is commit 8658d5c.
-Release 1.5 is not closed: no single ``make release`` has passed on it
-(section 1.3), so release 1.2 stays the 1.125 GHz hand-off and release 1.4
-the grade's until it does.
+the sign-off limits stay as they were. The candidate is commit 501e350,
+with the drop count of commit 50895f9. In run 038 all five levels read
+SIGNOFF PASS at the release bars, but the run stopped before its end
+(section 1.3), so release 1.5 is not closed, and release 1.2 stays the
+1.125 GHz hand-off and release 1.4 the grade's until a whole run passes.
 
 1.1 Spare cells
 ---------------
@@ -52,26 +53,47 @@ DEFs as before both changes (runs/037_release.rst).
 1.3 Release run
 ---------------
 
-Run 037 is ``make release THREADS=5`` in a fresh checkout of commit
-a480908 with an empty ``build/`` and ``HOME``, with the changed block's
-sign-off now beside the rest of the first grade. It did not pass. The
-grade's tile failed on its drop (section 1.2), which stopped the grade's
-half, and the first grade's block and changed block failed only the
-``record`` check, because the recorded figures were those of release 1.4's
-layouts. The figures were renewed with ``--record`` runs, the grade's tile
-was signed off again at commit 8658d5c, and the own checks of the first
-grade were run on the build of run 037, until the disk filled. The results
-at the release bars are given below.
+Run 037, ``make release THREADS=5`` in a fresh checkout of commit a480908,
+failed: the grade's tile on its drop (section 1.2), and the first grade's
+blocks on the ``record`` check alone, whose figures were those of release
+1.4's layouts. The figures were renewed, the grade block's synthesized
+cell count with them, since its synthesis reads the grade tile's changed
+timing views (18,665 cells against 19,744). The block's planted hold fault
+``late`` could not be planted on the new layout, because the worst hold
+endpoint is now a tile's scan input: it now takes the first spine flop
+among the worst endpoints, and the strongest leaf buffer that makes it
+miss by more than 3 ps (runs/037_release.rst, runs/038_release.rst).
 
-=================  ============================  ======================  ==========
-Level              Verdict                       Setup, hold             Power
-=================  ============================  ======================  ==========
-``sft_tile``       SIGNOFF PASS (run 037)        +18.1 ps, +0.4 ps       6.03 mW
-``sft_top``        every check but ``record``    +49.2 ps, +5.0 ps       86.23 mW
-``sft_top_eco``    every check but ``record``    +22.3 ps, +5.4 ps       59.76 mW
-``sft_tile_1250``  SIGNOFF PASS (8658d5c)        +10.0 ps, +4.9 ps       6.79 mW
-``sft_top_1250``   every check but ``record``    +8.5 ps, +11.1 ps       66.73 mW
-=================  ============================  ======================  ==========
+Run 038 is ``make release THREADS=5`` in a fresh checkout of commit
+501e350 with an empty ``build/`` and ``HOME``. All five levels passed at
+the release bars, on layouts equal byte for byte to those of run 037 and
+of commit 8658d5c:
+
+=================  ======================  ======================  ==========
+Level              Verdict (run 038)       Setup, hold             Power
+=================  ======================  ======================  ==========
+``sft_tile``       SIGNOFF PASS            +18.1 ps, +0.4 ps       6.03 mW
+``sft_top``        SIGNOFF PASS            +49.2 ps, +5.0 ps       86.23 mW
+``sft_top_eco``    SIGNOFF PASS            +22.3 ps, +5.4 ps       59.76 mW
+``sft_tile_1250``  SIGNOFF PASS            +10.0 ps, +4.9 ps       6.79 mW
+``sft_top_1250``   SIGNOFF PASS            +8.5 ps, +11.1 ps       66.73 mW
+=================  ======================  ======================  ==========
+
+Every own check of both grades passed and every planted fault failed, and
+the grade's hand-off was built and read back. The run stopped after
+3 h 06 min on the first grade's drop in sustained fitting: with the spares
+the hottest tile of release 1.2 draws 9.122 mW in place in the window,
+over the 9.12 mW that the block's drop run counted for each tile. The
+count is now 9.13 mW (commit 50895f9), and the targets that the stop left
+out (the drop in sustained fitting and its fault, the changed block's
+hand-off and power, the abstract comparisons, the path classes and the
+grade's power split) then ran in the same build.
+All passed, the abstracts of both grades with no pin mismatch against
+release 1.4's, and every planted fault among them failed.
+
+The drops in sustained fitting are 2.47% (VDD, summed) for release 1.2 and
+2.75% for the grade, against 3% a rail, with the tile at 0.87% and 0.91%
+of its 1% share and the block at 1.60% and 1.84% of its 2%.
 
 1.4 New checks
 --------------
@@ -92,16 +114,9 @@ Pins against release 1.4          both grades' hand-off abstracts keep   the mov
 1.5 Open items
 --------------
 
-* No single ``make release`` has passed on release 1.5. ``sft_top``,
-  ``sft_top_eco`` and ``sft_top_1250`` passed every check but ``record``
-  and have no SIGNOFF PASS line with the renewed record
-  (``sft_top_1250``'s synthesized cell count, 18,665 against 19,744, was
-  not renewed), and
-  the grade's own checks and the drop in sustained fitting of both grades
-  did not run. The abstracts of both grades keep every pin of release
-  1.4's, compared by hand.
-* The planted hold fault of the block's ECO stage (``top-eco-fault``,
-  ``late``) could not be planted on the new block layout.
+* No single ``make release`` has run from start to end on one commit of
+  release 1.5. Run 038 stopped on the drop count, and its last targets
+  ran by hand after the fix, in the same build.
 * Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
   an HB1 delay cell, against 4.5 ps in release 1.4.
 * The spares are sized for the plan's two changes, but no change has been

@@ -34,3 +34,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 035_spare_cells,90bf649,final,7.4,0.0,13.1,0,0,4469.6
 036_grade_room,2de75c1,final,5.4,0.0,7.5,0,0,3639.0
 037_release,8658d5c,signoff,10.0,0.0,4.9,0,0,3650.4
+038_release,501e350,signoff,8.5,0.0,11.1,0,0,4485.5
