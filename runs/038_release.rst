@@ -129,4 +129,7 @@ Grade, summed (3%)          1.98 / 1.88%            2.75 / 2.57%
 
 No single ``make release`` has run from start to end on one commit of
 release 1.5: run 038 stopped on the drop count and its last targets ran by
-hand after the fix, in the same build. CI did not run beside the release.
+hand after the fix, in the same build. CI did not run beside the release;
+it ran afterwards on the idle machine, at commit c82013e in a fresh clone
+with an empty ``HOME``, and passed in 1,175 s (function 845 s, layout
+1,165 s, grade 412 s).
