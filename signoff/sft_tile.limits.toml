@@ -47,3 +47,9 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "die_area_um2"
 max    = 6480.0
+
+# Clock skew within the tile, at most 80 ps (the latest insertion, the spread
+# of the port registers and the SLVT share are the project's own checks)
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
