@@ -127,6 +127,7 @@ module sft_fit_ctrl
   logic op_busy;
   logic template_access;
   logic start;
+  logic cut_pending;
 
   assign stopped_idle = ~rx_enable & ~receiving & clk_idle;
 
@@ -147,8 +148,9 @@ module sft_fit_ctrl
         rx_enable <= 1'b0;
       end
 
-      // A start in the first cycle out of reset finds run already set
-      rx_resync <= start & ~clk_alive;
+      // A start in the first cycle out of reset finds run already set, and
+      // a start after a cut plane finds the rest of it at the source
+      rx_resync <= start & (~clk_alive | cut_pending);
 
       if (!template_access && !op_busy) begin
         tpl_select <= stopped_idle & ~start;
@@ -167,6 +169,27 @@ module sft_fit_ctrl
       cfg_threshold <= threshold;
       cfg_amp_gain  <= amp_gain;
       cfg_pos_gain  <= pos_gain;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cut plane
+  // --------------------------------------------------------------------------
+
+  // A reset of this domain alone that cuts a plane or a drop leaves the rest
+  // of that plane at the source, so the next start drops up to its
+  // strip_last. The flag is not cleared by the unit reset: it takes the
+  // receiving state at the first reset edge, and is cleared while both
+  // domains are in reset or when the start that begins the drop is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (receiving) begin
+        cut_pending <= 1'b1;
+      end else if (!pclk_alive_sync) begin
+        cut_pending <= 1'b0;
+      end
+    end else if (start) begin
+      cut_pending <= 1'b0;
     end
   end
 
