@@ -84,9 +84,10 @@ S3    A configuration write in the first APB access        medium    Configurati
       silently ignored by the run.
 S4    At two lanes an empty plane could be sent before     medium    Banks are sent strictly in plane order.                run ``lanes`` in ``make sim-lanes2``
       the dense plane that preceded it.
-S5    After ``rst_n`` alone in mid-plane, the tail of      high      When run is set as the ``clk`` reset ends, beats are   run ``reset_clk``, run ``framing``
-      the plane was fitted as a new plane, 800 strips                dropped up to and including the next ``strip_last``.
-      too low.
+S5    After ``rst_n`` alone in mid-plane, the tail of      high      Beats are dropped up to and including the next         runs ``reset_clk``, ``reset_cut`` and
+      the plane was fitted as a new plane, 800 strips                ``strip_last`` when run is set as the ``clk`` reset    ``framing``
+      too low.                                                       ends, and at the next start after ``rst_n`` alone
+                                                                     cut a plane or a drop.
 S6    Both strip buffers were oriented with their pins     medium    The west strip buffer is placed MY and the east one    floorplan check in ``make ci``
       away from the peak finder.                                     R0, so both pin edges face it.
 ====  ===================================================  ========  =====================================================  ==========================================

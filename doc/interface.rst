@@ -108,10 +108,18 @@ Event                             Behaviour
                                   results not yet sent are lost. Every APB access that needs the ``clk`` domain
                                   (section 6.3) ends at once with ``pslverr``, including one that is already
                                   waiting. The register file keeps its contents, including ``CTRL.run``.
-After ``rst_n`` with run set      The ``clk`` domain takes the configuration again, and drops strip beats up to
-                                  and including the next beat with ``strip_last`` before it receives a plane,
-                                  so that the tail of an interrupted plane is never fitted as a plane of its own.
-                                  The plane sequence number restarts at 0.
+After ``rst_n``                   The ``clk`` domain takes the configuration again at the next start, and the
+                                  plane sequence number restarts at 0. Before it receives a plane, the domain
+                                  drops strip beats up to and including the next beat with ``strip_last`` in two
+                                  cases, so that the tail of an interrupted plane is never fitted as a plane of
+                                  its own. The first is a run bit that the domain sees set, after its
+                                  synchronizer, in its first cycle out of reset. The second is an ``rst_n`` that
+                                  fell while a plane was being received or beats were being dropped. That drop
+                                  comes when run next starts, whether or not run was cleared around the reset,
+                                  and ``presetn`` alone in between keeps it. A reset of both domains together
+                                  clears it. While the drop waits for run, ``strip_ready`` is low and STATUS
+                                  reads ``active`` 0 and ``idle`` 1. During the drop ``strip_ready`` is high
+                                  and STATUS reads ``active`` 1 and ``idle`` 0.
 ``presetn`` alone                 The register file is cleared, so ``CTRL.run`` reads 0. The ``clk`` domain
                                   ignores requests from the ``pclk`` domain while it is in reset, and treats the
                                   run bit as cleared: it finishes the plane being received and all work in
