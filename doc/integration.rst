@@ -511,7 +511,10 @@ ASAP7 Liberty files.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, asserted asynchronously and released through a two-stage
 synchronizer of their own domain inside the block, so the chip needs no
-synchronizer for them. Apart from the synchronizers and the two reset
+synchronizer for their release. ``strip_ready`` falls as soon as ``rst_n``
+falls, at any phase of ``clk``. A chip that asserts ``rst_n`` alone while
+the strip source offers beats must assert it synchronously to ``clk`` and
+time that path to ``strip_ready``, or reset the source with the block. Apart from the synchronizers and the two reset
 stages behind the ``clk`` synchronizer, the registers have synchronous
 resets, so both clocks must run while a reset is low.
 

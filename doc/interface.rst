@@ -31,6 +31,9 @@ Clock port    ``func``       ``shift``         Registers
 ``pclk``      10 ns          10 ns             APB register file
 ============  =============  ================  ==============================================
 
+In ``func``, ``clk`` runs at 888.9 ps (800 ps in the 1.25 GHz grade) and
+``pclk`` at 10 ns, in any phase. Other periods are not specified.
+
 The mode is set by two static inputs.
 
 =============  ===========  ===========  ============================================
@@ -77,8 +80,7 @@ Port                  Dir    Width  Clock   Description
 
 Both streams use valid/ready. A word moves in a cycle where valid and ready
 are both high. Valid, once raised, must stay high with its data unchanged
-until the word moves. The block may raise and lower ``strip_ready`` at any
-time.
+until the word moves. ``strip_ready`` follows section 5.2.
 
 4. Resets
 =========
@@ -93,13 +95,15 @@ stages before it reaches the spine units and the tiles, so every unit leaves
 reset in the same cycle. All other registers have synchronous resets.
 
 While a domain is in reset, none of its ports accepts a transfer.
-``strip_ready`` and ``res_valid`` are low from the third ``clk`` edge after
-``rst_n`` falls until the domain leaves reset, and ``pready`` is low from the
-first ``pclk`` edge after ``presetn`` falls.
+``strip_ready`` falls as soon as ``rst_n`` falls, not at a ``clk`` edge, and
+``res_valid`` is low from the third ``clk`` edge. Both stay low until the
+domain leaves reset. ``pready`` is low from the first ``pclk`` edge after
+``presetn`` falls.
 
 Each reset is synchronized into the other domain as a status bit, which takes
 two cycles of the receiving clock. A reset of one domain alone keeps every
-register of the other domain, which reacts only through that status.
+register of the other domain, which reacts only through that status. The
+template memories keep their contents through either reset.
 
 ================================  ===========================================================================
 Event                             Behaviour
@@ -188,8 +192,10 @@ be scanned.
 ``strip_ready`` is high when the run is active, a strip buffer is free for the
 plane being received (or beats are being dropped), and the ``clk`` domain is
 out of reset. Once the run bit is cleared, ``strip_ready`` falls at the next
-plane boundary and stays low. A strip buffer becomes free when the scan of
-its plane has ended.
+plane boundary and stays low. Clearing run, or ``presetn``, while beats are
+dropped lets the drop run to the next beat with ``strip_last``.
+``strip_ready`` stays high and STATUS reads ``active`` 1 until then. A strip
+buffer becomes free when the scan of its plane has ended.
 
 6. APB register file
 ====================
@@ -201,8 +207,9 @@ The register file is an APB3 slave on ``pclk``. A transfer has a setup phase
 (``psel`` high, ``penable`` low) and an access phase (``penable`` high). Local
 registers answer in the first access cycle. Accesses that need the ``clk``
 domain hold ``pready`` low until it answers (section 6.3). ``pslverr`` is
-valid with ``pready``. A refused write changes nothing. A refused read
-returns zero.
+valid with ``pready``. A refused write changes nothing, except that a
+TPL_CMD write that ``rst_n`` ends with ``pslverr`` may already have written
+its word. A refused read returns zero.
 
 6.2 Register map
 ----------------
@@ -218,7 +225,8 @@ Offset   Name          Type  Fields
 =======  ============  ====  ==================================================================
 0x000    CTRL          RW    [0] ``run``
 0x004    STATUS        RO    [0] ``active``: the ``clk`` domain holds a run,
-                             [1] ``idle``: no plane, window or result in flight,
+                             [1] ``idle``: no plane, window or result in flight (0 while
+                             beats are dropped, 1 while the ``clk`` domain is in reset),
                              [2] ``fit_reset``: the ``clk`` domain is in reset
 0x008    THRESHOLD     RW    [15:0] seed threshold, unsigned
 0x00C    GAIN          RW    [7:0] ``amp_gain``, [15:8] ``pos_gain``, both unsigned
@@ -228,7 +236,9 @@ Offset   Name          Type  Fields
 0x018    TPL_DATA1     RW    [31:0] bits 63 to 32 of the template word
 0x01C    TPL_CMD       WO    [0] ``write``: write TPL_DATA to the addressed copy or copies,
                              [1] ``read``: read the addressed copy into TPL_DATA,
-                             [2] ``next``: then add 1 to the word address, wrapping at 255
+                             [2] ``next``: then add 1 to the word address, wrapping at 255.
+                             ``next`` alone only adds 1. A command with no bit set changes
+                             nothing.
 0x020    PLANES        RO    [31:0] planes received since the ``clk`` reset
 0x024    WINDOWS       RO    [31:0] windows dispatched since the ``clk`` reset
 0x028    FRAME_ERRORS  RO    [31:0] planes with a framing error since the ``clk`` reset
@@ -238,9 +248,10 @@ After ``presetn``, every RW register reads 0. A word written to TPL_CMD with
 both bits set performs the write and then the read.
 
 PLANES, WINDOWS and FRAME_ERRORS count modulo 2\ :sup:`32`, so the count
-after 0xFFFFFFFF is 0. A read returns the value that the counter holds in
-the ``clk`` cycle in which the request is taken. A read during a wrap
-therefore returns 0xFFFFFFFF or 0, and never a mix of the two.
+after 0xFFFFFFFF is 0. PLANES and FRAME_ERRORS count a plane from the second
+``clk`` cycle after its closing beat is taken. A read returns the value that
+the counter holds in the ``clk`` cycle in which the request is taken. A read
+during a wrap therefore returns 0xFFFFFFFF or 0, and never a mix of the two.
 
 6.3 Access rules
 ----------------
@@ -280,12 +291,15 @@ no register. TPL_CMD reads 0.
 The ``clk`` domain takes one copy of THRESHOLD and GAIN when it sees ``run``
 set while it is stopped and idle. The copy is kept unchanged until the run
 ends. Setting ``run`` while the domain is stopped starts reception at once,
-and the first beat taken is beat 0 of a plane. Clearing
-``run`` lets the plane being received and all work in flight finish, and
-``strip_ready`` falls from the next plane boundary. STATUS then reads
-``active`` 0 and, once the last result has been sent, ``idle`` 1. Setting
-``run`` again before ``active`` reads 0 resumes the same run with the same
-configuration copy.
+and the first beat taken is beat 0 of a plane unless a drop of section 4.1
+comes first. ``strip_ready`` rises within five ``clk`` cycles after the
+write that sets ``run`` ends. Setting ``run`` while the domain is stopped
+but not idle starts reception at once with the configuration copy of the
+last run. Clearing ``run`` lets the plane being received and all work in
+flight finish, and ``strip_ready`` falls from the next plane boundary.
+STATUS then reads ``active`` 0 and, once the last result has been sent,
+``idle`` 1. Setting ``run`` again before ``active`` reads 0 resumes the same
+run with the same configuration copy.
 
 6.5 Template memories
 ---------------------
@@ -367,7 +381,8 @@ Two clusters of equal key            Possible only for equal amplitude, position
 Credit return and window dispatch    The dispatcher adds the returned credit and subtracts the sent window in
 to one tile in the same cycle        the same cycle. A tile never holds more than ten windows.
 Tiles with credit in the same cycle  The dispatcher picks the first tile with credit after the last one served,
-                                     in the order 0 to 7.
+                                     in the order 0 to 7. After ``rst_n``, tile 0 is served first, and the turn
+                                     runs on across planes.
 ``run`` set and cleared              The ``clk`` domain acts on the synchronized level. A pulse shorter than the
                                      synchronizer may be missed. Configuration writes are refused from the
                                      write that sets ``run`` until STATUS reads stopped and idle again.
@@ -382,7 +397,8 @@ cycle before ``presetn`` falls       falls. The ``clk`` domain can still start t
 Reset of one domain during a         The transfer ends with ``pslverr`` (``rst_n``), or is abandoned with the
 transfer between clocks              register file (``presetn``). The handshake returns to idle before either
                                      reset can end, given the minimum length of section 4.2. A reset that falls
-                                     at the edge that ends the transfer is given in section 4.1.
+                                     at the edge that ends the transfer is given in section 4.1. A TPL_CMD write
+                                     ended by ``rst_n`` may have been performed, and TPL_ADDR is not advanced.
 Two closed banks                     The bank of the older plane is sent first.
 ===================================  ===========================================================================
 
