@@ -121,6 +121,7 @@ module sft_tb;
   int      hold_beat      = 0;
   int      gap_percent    = 0;
   bit      offering       = 1'b0;
+  bit      restart_source = 1'b0;
   bit      random_inputs  = 1'b0;
   longint  first_beat_cycle = -1;
   longint  run_set_cycle    = -1;
@@ -141,6 +142,8 @@ module sft_tb;
   logic [15:0]      next_sequence          = '0;
   int               word_index             = 0;
   bit               drop_to_last           = 1'b0;
+  bit               plane_open             = 1'b0;
+  bit               cut_plane              = 1'b0;
   int               planes_since_reset     = 0;
   int               windows_since_reset    = 0;
   int               frame_errors_since_reset = 0;
@@ -419,7 +422,14 @@ module sft_tb;
         fit_reset_seen = 1'b1;
         forget_results();
       end
+      if (!presetn) begin
+        cut_plane = 1'b0;
+      end
     end else begin
+      if (fit_reset_seen) begin
+        drop_to_last = cut_plane || run_register;
+        cut_plane    = 1'b0;
+      end
       fit_reset_seen = 1'b0;
       if (fit_up_edges < 4) begin
         fit_up_edges++;
@@ -458,6 +468,7 @@ module sft_tb;
     if (!rst_n) begin
       return;
     end
+    plane_open = !beat_mem[index][128];
 
     // Tail of a plane cut by rst_n
     if (drop_to_last) begin
@@ -512,7 +523,9 @@ module sft_tb;
     end
   endfunction
 
-  // Everything not yet sent is lost in a fit reset
+  // Everything not yet sent is lost in a fit reset. A plane or drop that the
+  // reset cuts is remembered until the release, and a reset of both domains
+  // forgets it.
   function automatic void forget_results();
     expected_planes.delete();
     word_index               = 0;
@@ -520,7 +533,9 @@ module sft_tb;
     planes_since_reset       = 0;
     windows_since_reset      = 0;
     frame_errors_since_reset = 0;
-    drop_to_last             = run_set;
+    cut_plane                = cut_plane || drop_to_last || plane_open;
+    plane_open               = 1'b0;
+    drop_to_last             = 1'b0;
   endfunction
 
   task automatic drive_source(bit beat_taken);
@@ -537,6 +552,13 @@ module sft_tb;
     end
     scan_en <= 1'b0;
     scan_in <= '0;
+
+    // Source restarted at a plane boundary
+    if (restart_source) begin
+      restart_source = 1'b0;
+      offering       = 1'b0;
+      source_index   = span_end;
+    end
 
     // Offered beat stays
     if (offering && !beat_taken) begin
@@ -610,6 +632,16 @@ module sft_tb;
       apb_up_edges++;
     end else begin
       apb_up = armed;
+    end
+  end
+
+  // Drop of a cut plane waiting for run
+  bit  drop_waiting = 1'b0;
+
+  always @(posedge clk) begin : drop_wait_check
+    if (drop_waiting && strip_ready !== 1'b0) begin
+      fail($sformatf("strip_ready %b while the drop of a cut plane waits for run (%s)", strip_ready, step));
+      drop_waiting = 1'b0;
     end
   end
 
@@ -1880,6 +1912,216 @@ module sft_tb;
     check_counters("after the short runs");
   endtask
 
+  // --------------------------------------------------------------------------
+  // rst_n alone cutting a plane
+  // --------------------------------------------------------------------------
+
+  localparam real  CUT_RESET_NS  = 150.0;
+  localparam int   CUT_BEAT      = 64;
+  localparam int   DROP_PAUSE    = 32;
+  localparam int   WAIT_CYCLES   = 20;
+  localparam int   READY_CYCLES  = 8;
+
+  int  cut_normal [$];
+  int  cut_long   = -1;
+  int  cut_checked_before = 0;
+
+  function automatic int queue_plane_list(int planes [$]);
+    int  ordinal;
+    ordinal = planes_queued;
+    foreach (planes[index]) begin
+      source_planes.push_back(planes[index]);
+      planes_queued++;
+    end
+    return ordinal;
+  endfunction
+
+  task automatic hold_source(int ordinal, int beat);
+    hold_span = ordinal;
+    hold_beat = beat;
+    wait_span(ordinal, beat);
+  endtask
+
+  // The held source is let go once strip_ready has fallen, so the next beat
+  // of the cut plane is offered all through the reset. It stays held where
+  // that beat would end the drop before the drop can be seen.
+  task automatic cut_reset(bit clear_run, bit let_go = 1'b1);
+    @(negedge clk);
+    fork
+      pulse_resets(1'b1, 1'b0, CUT_RESET_NS);
+      begin
+        repeat (4) @(posedge clk);
+        if (let_go) begin
+          hold_span = NO_HOLD;
+        end
+      end
+      begin
+        if (clear_run) begin
+          repeat (2) @(posedge pclk);
+          set_run(1'b0);
+        end
+      end
+    join
+    wait_fit_ready("after rst_n cut a plane");
+  endtask
+
+  task automatic check_drop_waiting(string when);
+    drop_waiting = 1'b1;
+    read_expect(REG_STATUS, STATUS_IDLE, STATUS_MASK, when);
+    repeat (WAIT_CYCLES) @(posedge pclk);
+    read_expect(REG_STATUS, STATUS_IDLE, STATUS_MASK, when);
+    drop_waiting = 1'b0;
+  endtask
+
+  // Run set again with the source paused inside the beats to be dropped
+  task automatic check_drop_running(int ordinal, int beat, string when);
+    int  low_cycles;
+
+    hold_span = ordinal;
+    hold_beat = beat;
+    set_run(1'b1);
+    wait_span(ordinal, beat);
+    if (!drop_to_last) begin
+      fail($sformatf("the drop had ended before the source paused at beat %0d %s", beat, when));
+    end
+    wait_status_bits(STATUS_ACTIVE, STATUS_ACTIVE | STATUS_FIT_RESET, 6, when);
+    low_cycles = 0;
+    repeat (READY_CYCLES) begin
+      @(posedge clk);
+      low_cycles += int'(strip_ready !== 1'b1);
+    end
+    if (low_cycles != 0) begin
+      fail($sformatf("strip_ready low in %0d of %0d cycles during the drop %s", low_cycles, READY_CYCLES, when));
+    end
+    hold_span = NO_HOLD;
+  endtask
+
+  task automatic wait_status_bits(logic [31:0] expected, logic [31:0] mask, int polls, string when);
+    logic [31:0]  status;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_register(REG_STATUS, status);
+      if ((status & mask) === expected) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h in bits 0x%08h", status, when, expected, mask));
+  endtask
+
+  // Every plane after the cut is sent, from sequence number 0
+  task automatic check_after_cut(int planes, string when);
+    wait_results(when);
+    check_counters(when);
+    if (planes_since_reset != planes || planes_checked - cut_checked_before != planes) begin
+      fail($sformatf("%0d planes received and %0d checked %s, expected %0d", planes_since_reset,
+                     planes_checked - cut_checked_before, when, planes));
+    end
+  endtask
+
+  task automatic run_reset_cut();
+    int  ordinal;
+
+    load_case("framing");
+    for (int plane = 0; plane < total_planes; plane++) begin
+      if (!plane_frame_error[plane] && plane_span_end[plane] - plane_first_beat[plane] == 256) begin
+        cut_normal.push_back(plane);
+      end
+      if (cut_long < 0 && plane_span_end[plane] - plane_first_beat[plane] > 256) begin
+        cut_long = plane;
+      end
+    end
+    if (cut_normal.size() < 3 || cut_long < 0) begin
+      fail("case framing needs three normal planes and one longer than 256 beats");
+      return;
+    end
+    bring_up(0);
+    set_run(1'b1);
+
+    // Run cleared while rst_n is low
+    step = "run cleared during rst_n";
+    ordinal = queue_plane_list('{cut_normal[0], cut_normal[1], cut_normal[2]});
+    hold_source(ordinal, CUT_BEAT);
+    cut_reset(1'b1);
+    cut_checked_before = planes_checked;
+    check_drop_waiting("with run cleared during rst_n");
+    check_drop_running(ordinal, CUT_BEAT + DROP_PAUSE, "after run cleared during rst_n");
+    check_after_cut(2, "after run cleared during rst_n");
+
+    // Run cleared just before rst_n, the plane still being received
+    step = "run cleared before rst_n";
+    ordinal = queue_plane_list('{cut_normal[1], cut_normal[2]});
+    hold_source(ordinal, CUT_BEAT);
+    set_run(1'b0);
+    hold_source(ordinal, 2 * CUT_BEAT);
+    cut_reset(1'b0);
+    cut_checked_before = planes_checked;
+    check_drop_waiting("with run cleared before rst_n");
+    check_drop_running(ordinal, 2 * CUT_BEAT + DROP_PAUSE, "after run cleared before rst_n");
+    check_after_cut(1, "after run cleared before rst_n");
+
+    // presetn alone clears run, rst_n then falls in the plane being finished
+    step = "presetn, then rst_n in the plane";
+    ordinal = queue_plane_list('{cut_normal[2], cut_normal[0]});
+    hold_source(ordinal, CUT_BEAT);
+    @(posedge pclk);
+    #(RELEASE_PHASE * PCLK_PERIOD_NS);
+    pulse_resets(1'b0, 1'b1);
+    wait_apb_release();
+    hold_source(ordinal, 2 * CUT_BEAT);
+    cut_reset(1'b0);
+    cut_checked_before = planes_checked;
+    configure(0);
+    check_drop_waiting("after presetn, then rst_n");
+    check_drop_running(ordinal, 2 * CUT_BEAT + DROP_PAUSE, "after presetn, then rst_n");
+    check_after_cut(1, "after presetn, then rst_n");
+
+    // presetn alone between the release of rst_n and the next run
+    step = "presetn after rst_n";
+    ordinal = queue_plane_list('{cut_normal[0], cut_normal[1]});
+    hold_source(ordinal, CUT_BEAT);
+    cut_reset(1'b1);
+    cut_checked_before = planes_checked;
+    @(posedge pclk);
+    #(RELEASE_PHASE * PCLK_PERIOD_NS);
+    pulse_resets(1'b0, 1'b1);
+    wait_apb_release();
+    configure(0);
+    check_drop_waiting("with presetn after rst_n");
+    check_drop_running(ordinal, CUT_BEAT + DROP_PAUSE, "with presetn after rst_n");
+    check_after_cut(1, "with presetn after rst_n");
+
+    // Drop after beat 255 without strip_last cut by rst_n
+    step = "rst_n in the drop after beat 255";
+    ordinal = queue_plane_list('{cut_long, cut_normal[2]});
+    hold_source(ordinal, 256);
+    cut_reset(1'b1, 1'b0);
+    cut_checked_before = planes_checked;
+    check_drop_waiting("after rst_n in the drop after beat 255");
+    check_drop_running(ordinal, 256, "after rst_n in the drop after beat 255");
+    check_after_cut(1, "after rst_n in the drop after beat 255");
+
+    // Both resets after a cut forget it, and the source restarts at a plane
+    step = "both resets after a cut";
+    ordinal = queue_plane_list('{cut_normal[0], cut_normal[1]});
+    hold_source(ordinal, CUT_BEAT);
+    cut_reset(1'b1);
+    fork
+      pulse_resets(1'b1, 1'b1);
+      begin
+        #(RESET_NS / 2.0);
+        restart_source = 1'b1;
+      end
+    join
+    wait_apb_release();
+    wait_fit_ready("after both resets");
+    cut_checked_before = planes_checked;
+    configure(0);
+    check_drop_waiting("with run clear after both resets");
+    set_run(1'b1);
+    check_after_cut(1, "after both resets");
+
+    finish_case(0);
+  endtask
+
   // ==========================================================================
   // Test selection and watchdog
   // ==========================================================================
@@ -1904,6 +2146,7 @@ module sft_tb;
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "run_toggle": run_run_toggle();
+      "reset_cut":  run_reset_cut();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_bench();
