@@ -140,11 +140,12 @@ ci-grade: grade-lock grade-early
 # ------------------------------------------------------------------------------
 
 SIM        := $(BUILD)/sim
-BENCH_SRC  := -f tb/sft_rtl.f tb/sft_tb_pkg.sv tb/sft_tb_apb_check.sv tb/sft_tb_reset_check.sv \
-              tb/sft_tb_stream_check.sv tb/sft_tb.sv
-LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle
+BENCH_TB   := tb/sft_tb_pkg.sv tb/sft_tb_apb_check.sv tb/sft_tb_reset_check.sv tb/sft_tb_stream_check.sv \
+              tb/sft_tb.sv
+BENCH_SRC  := -f tb/sft_rtl.f $(BENCH_TB)
+LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle reset_cut
 
-.PHONY: sim-lanes2 sim-xcheck sim-wrap sim-wrap-fault
+.PHONY: sim-lanes2 sim-xcheck sim-wrap sim-wrap-fault sim-cut sim-cut-fault
 
 # The RTL at two lanes must give the same results on every case; the
 # workload run is left out, because its rate halves by design
@@ -194,4 +195,35 @@ sim-wrap-fault:
 	@grep '^WRAP FAIL' $(WRAP_FAULT)/wrap.log | head -4
 	@echo "sim-wrap-fault: saturating counters found"
 
-ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault
+# Cut plane after rst_n alone. The sign-off bench list is at its limit of
+# twelve runs, so run reset_cut is run here on the RTL.
+CUT_RUN         := +test=reset_cut +period_ns=0.8889
+CUT_FAULT       := $(SIM)/cut_fault
+CUT_FAULT_PATCH := tests/faults/cut_plane_forgotten.patch
+
+sim-cut:
+	@$(SIMULATE) $(SIM)/cut.log sft_tb "" "$(CUT_RUN)" $(BENCH_SRC) \
+	  || { grep '^BENCH FAIL' $(SIM)/cut.log | head -10; tail -3 $(SIM)/cut.log; exit 1; }
+	@! grep -q '^BENCH FAIL' $(SIM)/cut.log || { grep '^BENCH FAIL' $(SIM)/cut.log | head -10; exit 1; }
+	@grep '^BENCH PASS' $(SIM)/cut.log
+
+# The run must fail on a copy of the RTL without the cut-plane flag, where
+# the tail of the cut plane comes out as a plane with a header of its own
+sim-cut-fault:
+	@rm -rf $(CUT_FAULT) && mkdir -p $(CUT_FAULT)/rtl && cp rtl/*.sv $(CUT_FAULT)/rtl/
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(CUT_FAULT) < $(CUT_FAULT_PATCH) > $(CUT_FAULT)/patch.log \
+	  || { cat $(CUT_FAULT)/patch.log; echo "sim-cut-fault: $(CUT_FAULT_PATCH) does not apply"; exit 1; }
+	@! grep -q -e offset -e fuzz $(CUT_FAULT)/patch.log \
+	  || { cat $(CUT_FAULT)/patch.log; echo "sim-cut-fault: $(CUT_FAULT_PATCH) applies only with an offset"; exit 1; }
+	@sed 's#^rtl/#$(CUT_FAULT)/rtl/#' tb/sft_rtl.f > $(CUT_FAULT)/rtl.f
+	@if $(SIMULATE) $(CUT_FAULT)/reset_cut.log sft_tb "" "$(CUT_RUN)" -f $(CUT_FAULT)/rtl.f $(BENCH_TB); then \
+	  echo "sim-cut-fault: run reset_cut passed the RTL without the cut-plane flag"; exit 1; \
+	fi
+	@! grep -q '^BENCH PASS' $(CUT_FAULT)/reset_cut.log \
+	  || { echo "sim-cut-fault: run reset_cut printed BENCH PASS on the faulty RTL"; exit 1; }
+	@grep -q '^BENCH FAIL .* (sequence 0) word 0 is ' $(CUT_FAULT)/reset_cut.log \
+	  || { echo "sim-cut-fault: no wrong header reported"; tail -5 $(CUT_FAULT)/reset_cut.log; exit 1; }
+	@grep '^BENCH FAIL' $(CUT_FAULT)/reset_cut.log | head -4
+	@echo "sim-cut-fault: the tail of the cut plane was sent as a plane"
+
+ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault sim-cut sim-cut-fault
