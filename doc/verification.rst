@@ -22,8 +22,9 @@ The bench is made of the parts below.
 =========================  ====================================================================
 Part                       Function
 =========================  ====================================================================
-strip source               offers the beats of queued planes, with optional random gaps, and
-                           can stop after a given beat of a given plane
+strip source               offers the beats of queued planes, with optional random gaps, can
+                           stop after a given beat of a given plane, and can be restarted at
+                           the next plane boundary
 result sink                holds ``res_ready`` high, low, or in random runs of both
 scoreboard                 compares every result word with the case, ``res_last`` included
 APB master                 queued APB3 transfers, back to back where they are queued together,
@@ -52,12 +53,14 @@ Signal        Setting
 ``rst_n``     low for 100 ns, the minimum length, at the start of each run, after 400 ns
               of random inputs in run ``reset_both``
 ``presetn``   low for 100 ns, together with ``rst_n`` at the start of each run, alone
-              from 2.5 ns after a rising ``pclk`` edge in runs ``reset_apb`` and
-              ``run_toggle``, and alone in the sweep of run ``reset_both``
+              from 2.5 ns after a rising ``pclk`` edge in runs ``reset_apb``,
+              ``run_toggle`` and ``reset_cut``, and alone in the sweep of run
+              ``reset_both``
 ============  ===================================================================
 
 Every reset pulse of a run has the minimum length, except one ``rst_n``
-pulse of 400 ns in run ``apb`` that leaves room for four refused accesses.
+pulse of 400 ns in run ``apb`` that leaves room for four refused accesses,
+and the ``rst_n`` pulses of 150 ns that cut a plane in run ``reset_cut``.
 A ``presetn`` pulse that starts a quarter period after a rising edge of
 ``pclk`` also ends a quarter period after one, so the edges that follow the
 release are known.
@@ -74,11 +77,16 @@ plane's result words depend only on its own beats, the bench can send planes
 in any order and replace the sequence number of the header.
 
 When ``rst_n`` is asserted, every plane whose results have not all arrived is
-dropped from the expected list and the sequence number restarts at 0. If
-``CTRL.run`` was set, the beats taken after the reset up to and including the
-next ``strip_last`` are expected to give no result. Beats taken while
-``rst_n`` is low are lost. After ``presetn`` alone the plane being received
-must still be completed and sent, and no further plane may start.
+dropped from the expected list and the sequence number restarts at 0. The
+beats taken after the reset up to and including the next ``strip_last`` are
+expected to give no result if the reset cut a plane or a drop, or if
+``CTRL.run`` is set when the reset ends. A cut is remembered through further
+``rst_n`` pulses and through ``presetn`` alone, until the drop has ended, and
+is forgotten when ``presetn`` is low while ``rst_n`` is low. A plane or drop
+is cut when the last beat taken before the reset had no ``strip_last``, or
+when a drop was still expected. Beats taken while ``rst_n`` is low are lost.
+After ``presetn`` alone the plane being received must still be completed and
+sent, and no further plane may start.
 
 A plane may start only while the bench's copy of ``CTRL.run`` is set, or as
 the one plane that the ``clk`` domain can still start after the bit falls.
@@ -127,7 +135,8 @@ specification leaves bits 11 to 1 of CTRL, 11 to 3 of STATUS and bit 11 of
 TPL_ADDR undefined.
 
 The checks below are made at one point of the run named, from the
-ypsilanti-SFT Interface Specification, sections 4.2, 6.2, 6.3, 6.5 and 8.
+ypsilanti-SFT Interface Specification, sections 4.1, 4.2, 5.2, 6.2, 6.3, 6.4,
+6.5 and 8.
 
 ======================  ==============  =====================================================================
 Check                   Run             Rule
@@ -145,6 +154,14 @@ short runs              ``run_toggle``  after run is set and cleared in back-to-
                                         is set in the last ``pclk`` cycle before ``presetn`` falls, at
                                         most one plane starts, its results are sent before STATUS reads
                                         stopped and idle, and no further plane starts in 500 cycles
+drop waiting for run    ``reset_cut``   after ``rst_n`` cuts a plane with run clear, ``strip_ready`` stays
+                                        low and STATUS reads ``active`` 0 and ``idle`` 1 for 20 ``pclk``
+                                        cycles
+drop under way          ``reset_cut``   with run set again and the source paused inside the beats to be
+                                        dropped, STATUS reads ``active`` 1 and ``strip_ready`` is high for
+                                        8 ``clk`` cycles
+planes after a cut      ``reset_cut``   exactly the planes after the cut plane are received and sent, the
+                                        first with sequence number 0
 ======================  ==============  =====================================================================
 
 The unmapped addresses are the byte offsets 1 to 3 of every register,
@@ -196,6 +213,12 @@ Run              Case                Adds
                                      template and configuration, then two planes of random offered to a
                                      run set and cleared back to back and to a run set just before
                                      ``presetn``
+``reset_cut``    framing             ``rst_n`` of 150 ns at beat 64 or 128 of a normal plane, with run
+                                     cleared during the reset, just before it, or by ``presetn`` before
+                                     it, then at beat 64 with ``presetn`` between the release and the
+                                     next run, then in the drop after beat 255 of the 257-beat plane,
+                                     then both resets after a cut with the source restarted at the next
+                                     plane. Each start checks the drop and the planes after it.
 ===============  ==================  =====================================================================
 
 The ``pslverr`` cases of run ``apb`` are a write to each read-only register,
@@ -216,8 +239,11 @@ Where the specification leaves a choice, the bench takes the reading below.
 =====================================  ==========================================================================
 Point                                  Reading
 =====================================  ==========================================================================
-beats dropped after ``rst_n``          only if ``CTRL.run`` is set when the reset ends. With run clear, the first
-                                       beat taken after run is set is beat 0 of a plane.
+beats dropped after ``rst_n``          if ``CTRL.run`` is set when the reset ends, or if the reset cut a plane or
+                                       a drop, whatever run did in between. Otherwise the first beat taken after
+                                       run is set is beat 0 of a plane. A cut is forgotten only by a reset of
+                                       both domains, taken as ``presetn`` low at a ``clk`` edge while ``rst_n``
+                                       is low. Run ``reset_cut`` lets the two pulses overlap fully.
 STATUS with run set                    ``active`` 1, and ``idle`` 1 once no plane, window or result is in flight
 TPL_CMD read                           returns 0 without ``pslverr``, also during a run
 template read cut by ``rst_n``         ends with ``pslverr`` and leaves TPL_DATA0 and TPL_DATA1 unchanged, or
@@ -261,6 +287,11 @@ Run              Simulated cycles  Wall time
 ``reset_both``   151,275           3.64 s
 ``run_toggle``   67,461            1.35 s
 ===============  ================  =========
+
+Run ``reset_cut`` is not in the sign-off command's list, which holds at most
+twelve runs, and is run on the RTL by ``make sim-cut``. It simulates 41,241
+``clk`` cycles, and took 1.3 s in Verilator while a release build loaded the
+machine. Its watchdog is the common 80 µs.
 
 The workload run reads 500 fits per 1,000 cycles (2,560 windows in 5,120
 cycles over ten planes). The plane ends that bound the window can fall one
@@ -309,6 +340,13 @@ odd addresses not refused                           ``apb``          0x001 read 
 THRESHOLD written by a refused write                ``apb``          THRESHOLD changed by the unmapped writes
 run's fall ignored while a plane is received        ``run_toggle``   beat 0 taken 237 cycles after run fell, and
                                                                      two planes after a back-to-back run
+run control without the cut-plane flag              ``reset_cut``    header 0x00000001600C0000 (sequence 0, 12
+                                                                     windows, framing error) for the tail of the
+                                                                     cut plane
+cut-plane flag kept through both resets             ``reset_cut``    no result for the first plane after both
+                                                                     resets, PLANES reads 0
+drop after a cut started without run                ``reset_cut``    ``strip_ready`` high and STATUS ``active``
+                                                                     1 while the drop waits for run
 ==================================================  ===============  ===========================================
 
 The checks of the second table also pass on the synthesized and final
@@ -332,6 +370,8 @@ sequence and counter wrap      ``make sim-wrap``           PLANES and WINDOWS sa
                                                            sim-wrap-fault``), a saturating sequence number,
                                                            a header that repeats 0xFFFF, a counter read
                                                            whose upper half follows the counter
+cut plane after ``rst_n``      ``make sim-cut``            run control without the cut-plane flag (``make
+                                                           sim-cut-fault``)
 tile scan shift                ``make tile-scan-sim``      a flop fed from its own output
 block scan shift               ``make top-scan-sim``       the first flop of chain 12 fed from its own output
 RTL against the placed tile    ``make tile-equiv-rtl``     a netlist with one gate changed
@@ -435,6 +475,18 @@ The following are known and not yet answered by a test.
 * Shift mode, ``test_mode`` and the scan chains are exercised only by the
   scan shift simulations, not by this testbench.
 * A run pulse shorter than the synchronizer is not tested.
+* Run ``reset_cut`` is outside the sign-off command's list of twelve runs,
+  so it counts for neither coverage nor mutants, is not run on the
+  netlists and is not run by ``make eco-tb-sram-clock``, which takes its
+  runs from that list.
+* Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, always with
+  the source left holding the rest of the plane. A reset that falls within
+  three ``clk`` edges of a beat with ``strip_last``, where that beat can
+  still be taken, is not tested, and the bench's reading of such a cut is
+  not checked against the block.
+* A cut is forgotten in run ``reset_cut`` only through two reset pulses
+  that overlap fully. A ``presetn`` pulse that overlaps ``rst_n`` only
+  partly is not tested.
 * The SRAM clock checker of release 1.2 is not part of the sign-off
   testbench, so the sign-off's gate-level and mutant runs do not include it.
   It judges whole cycles, so an edge that raced the falling edge of ``clk``
