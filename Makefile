@@ -353,6 +353,7 @@ tile-eco-fault: $(TILE)/route.odb
 
 include ci.mk
 include ci_checks.mk
+include layout_checks.mk
 include release.mk
 include handoff.mk
 include eco.mk
@@ -392,6 +393,7 @@ help:
 	@echo "tile-final-equiv    prove the final netlist against the synthesized one"
 	@echo "tile-final-faults   plant a cut chain and a short and see the final checks fail"
 	@echo "tile-eco-fault      plant slow gates and see the ECO stage repair them"
+	@echo "tile-clock-check    clock insertion and port-register arrivals of the final tile"
 	@echo "tile-signoff        whole sign-off run of the tile"
 	@echo "tile-clean          remove $(TILE)"
 	@echo "top-eco-sram        release 1.2: the SRAM clock gates on the final block of release 1.1"
