@@ -394,6 +394,7 @@ help:
 	@echo "tile-final-faults   plant a cut chain and a short and see the final checks fail"
 	@echo "tile-eco-fault      plant slow gates and see the ECO stage repair them"
 	@echo "tile-clock-check    clock insertion and port-register arrivals of the final tile"
+	@echo "tile-clock-check-fault plant a late and a skewed clock and see the clock check fail"
 	@echo "tile-signoff        whole sign-off run of the tile"
 	@echo "tile-clean          remove $(TILE)"
 	@echo "top-eco-sram        release 1.2: the SRAM clock gates on the final block of release 1.1"

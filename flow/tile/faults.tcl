@@ -4,16 +4,74 @@
 
 source flow/common/setup.tcl
 source flow/common/eco.tcl
+source flow/common/clock.tcl
 source flow/tile/config.tcl
+source scripts/targets.tcl
 
-set stage [dict get {chain eco short eco slow route supply pdn macro pdn} $::env(FAULT)]
-if {$::env(FAULT) eq "slow"} {
+set stage [dict get {chain eco short eco slow route supply pdn macro pdn late eco skew eco} $::env(FAULT)]
+if {$::env(FAULT) in {slow late skew}} {
   read_libraries
 }
 open_stage $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Clock faults
+# ------------------------------------------------------------------------------
+
+proc time_extracted_layout {} {
+  global sdc_file test_ports signal_layers clock_layers
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  free_test_inputs $test_ports clk
+  set_propagated_clock [all_clocks]
+  set_layout_rc $signal_layers $clock_layers
+  read_extracted_parasitics $::env(FAULT_DIR)/plant.spef
+}
+
+# With both corners loaded, the late arrivals are those of SS
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+proc arrival_spread_late {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc tree_buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# The swapped cells are legalized and their nets routed again, so that the
+# final stage can take the copy as a sound routed layout. The incremental
+# route must start before the first swap.
+proc reroute_swapped_cells {cells swapped} {
+  set block [ord::get_db_block]
+  legalize_changed_cells $cells
+  set names {}
+  foreach inst [concat $swapped [lmap entry [dict get [cell_changes $cells] moved] {
+      $block findInst [lindex $entry 0] }]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  destroy_wires [lsort -unique $names]
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::bottom_route_layer -top_routing_layer $::top_route_layer
+  file delete $::env(FAULT_DIR)/plant.spef
+}
+
 switch $::env(FAULT) {
   chain {
     # One scan flop takes its own output, as before stitching, so the
@@ -90,6 +148,62 @@ switch $::env(FAULT) {
     detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer
     puts [format "setup slack at SS now %.1f ps" [worst_slack -max -corner ss]]
     file delete $spef
+  }
+  late {
+    # The trunk buffers from the root down take the slowest delay cell
+    # until the latest register arrives 20 ps past the insertion limit. The
+    # whole tree moves, so the port registers keep their spread.
+    time_extracted_layout
+    set registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {![string match spare_g* [get_full_name $pin]]} {
+        lappend registers $pin
+      }
+    }
+    set cells     [cell_states]
+    set net       [[$block findBTerm clk] getNet]
+    set swapped   {}
+    global_route -start_incremental
+    while {[latest_arrival $registers] <= $tile_insertion_limit + 20} {
+      set loads [tree_buffer_loads $net]
+      if {[llength $loads] != 1} {
+        error "the trunk branches at [$net getName] after [llength $swapped] cells"
+      }
+      set inst [lindex $loads 0]
+      $inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+      lappend swapped $inst
+      set net [[$inst findITerm Y] getNet]
+      puts [format "swapped [$inst getName] for HB4xp67, latest arrival at SS %.1f ps" [latest_arrival $registers]]
+    }
+    reroute_swapped_cells $cells $swapped
+  }
+  skew {
+    # The leaf buffer that clocks the most port registers is made smaller
+    # step by step until the port registers spread 10 ps past the limit
+    time_extracted_layout
+    set ports [port_register_clock_pins]
+    set leaves {}
+    foreach pin $ports {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      set name   [get_full_name [get_cells -of_objects $driver]]
+      if {[string match clkbuf* $name]} {
+        dict incr leaves $name
+      }
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set inst [$block findInst $leaf]
+    set cells [cell_states]
+    global_route -start_incremental
+    puts "leaf $leaf clocks [dict get $leaves $leaf] port registers"
+    foreach size {10 8 6f 5 4 3 2} {
+      if {[arrival_spread_late $ports] > $port_arrival_spread + 10} break
+      $inst swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+      puts [format "resized $leaf to BUFx$size, port registers spread %.1f ps at SS" [arrival_spread_late $ports]]
+    }
+    if {[arrival_spread_late $ports] <= $port_arrival_spread + 10} {
+      error "the smallest buffer leaves the port registers within [expr {$port_arrival_spread + 10}] ps"
+    }
+    reroute_swapped_cells $cells [list $inst]
   }
   supply {
     # The connection rules are lost, so global_connect cannot mend the
