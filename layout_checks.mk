@@ -2,7 +2,7 @@
 # layout_checks.mk : clock and SLVT share checks of the routed layouts
 # ==============================================================================
 
-.PHONY: tile-clock-check tile-clock-check-fault
+.PHONY: tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault top-vt-check
 
 # ------------------------------------------------------------------------------
 # Tile clock
@@ -46,3 +46,44 @@ tile-clock-check-fault: $(TILE)/eco.odb
 	  grep -h 'CHECK FAILED' $$dir/ss.log | sed "s/^/  $$fault: /" || true; \
 	  grep -q "CHECK FAILED: $$expected" $$dir/ss.log || { echo "  $$fault: no failure of the $$expected"; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+VT_CHECK := $(CHECKS)/vt
+VT_FAULT := $(CHECKS)/vt_fault
+
+check_vt_share = VT_LEVEL=$(1) VT_DATABASE=$(2) VT_REPORT=$(3) $(LAYOUT) scripts/check_vt_share.tcl
+
+# $(call vt_share_check,LEVEL,DATABASE) passes only on the script's verdict
+# in its report
+define vt_share_check
+	@mkdir -p $(VT_CHECK)
+	@rm -f $(VT_CHECK)/$(1).rpt
+	@status=0; \
+	$(call check_vt_share,$(1),$(2),$(VT_CHECK)/$(1)) > $(VT_CHECK)/$(1).log 2>&1 || status=1; \
+	grep -h -e '^$(1):' -e 'CHECK FAILED' -e '^Error' $(VT_CHECK)/$(1).log | sed 's/^/    /' || true; \
+	grep -q '^PASS $(1)$$' $(VT_CHECK)/$(1).rpt 2>/dev/null || status=1; \
+	exit $$status
+endef
+
+tile-vt-check: $(TILE)/final.odb
+	$(call vt_share_check,$(notdir $(TILE)),$(TILE)/final.odb)
+
+top-vt-check: $(TOP)/final.odb
+	$(call vt_share_check,$(notdir $(TOP)),$(TOP)/final.odb)
+
+# RVT cells of a copy of the final tile swapped for their SLVT twins until
+# SLVT holds 30% must fail the check
+tile-vt-check-fault: $(TILE)/final.odb
+	@rm -rf $(VT_FAULT)
+	@mkdir -p $(VT_FAULT)
+	@FAULT=slvt FAULT_DIR=$(VT_FAULT) $(LAYOUT) flow/tile/faults.tcl > $(VT_FAULT)/plant.log 2>&1 \
+	  || { echo "  slvt: the fault could not be planted"; exit 1; }
+	@if $(call check_vt_share,$(notdir $(TILE)),$(VT_FAULT)/final.odb,$(VT_FAULT)/vt) > $(VT_FAULT)/check.log 2>&1; then \
+	  echo "  slvt: the SLVT check passed, it missed the fault"; exit 1; \
+	fi
+	@grep -h 'swapped' $(VT_FAULT)/plant.log | sed 's/^/  slvt: /'
+	@grep -h 'CHECK FAILED' $(VT_FAULT)/check.log | sed 's/^/  slvt: /' || true
+	@grep -q 'CHECK FAILED: SLVT share' $(VT_FAULT)/check.log || { echo "  slvt: no failure of the SLVT share"; exit 1; }
