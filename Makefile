@@ -402,7 +402,7 @@ help:
 	@echo "tile-clean          remove $(TILE)"
 	@echo "top-eco-sram        release 1.2: the SRAM clock gates on the final block of release 1.1"
 	@echo "eco-signoff         whole sign-off run of the changed block"
-	@echo "eco-checks          scan shift and flat timing of the changed block, with their faults"
+	@echo "eco-checks          scan shift, flat timing and SLVT share of the changed block, with faults"
 	@echo "eco-handoff         hand-off views of release 1.2, read back, with their faults"
 	@echo "eco-sram-arrivals   SRAM clock arrivals at SS and FF before and after the change"
 	@echo "sram-duty           SRAM chip-enable duty in the workload and the saving estimated from it"

@@ -115,9 +115,10 @@ spare-check-faults: $(TILE)/detail_place.odb
 	  grep -q "^FAIL  $$item" $(BUILD)/spare_faults/$$copy.log || { echo "missed fault: $$item on the $$copy tile"; exit 1; }; \
 	done
 
-ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check spare-check-faults
+ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check spare-check-faults \
+         tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault
 
-ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults
+ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults top-vt-check
 
 ci-early: tile-early top-early
 

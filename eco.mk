@@ -137,7 +137,7 @@ eco-views: $(ECO)/final.odb
 	$(ECO_MAKE) top-timing top-gds top-views
 
 eco-checks: $(ECO)/final.odb
-	$(ECO_MAKE) top-scan-sim top-scan-sim-fault top-flat-timing top-flat-timing-fault
+	$(ECO_MAKE) top-scan-sim top-scan-sim-fault top-flat-timing top-flat-timing-fault top-vt-check
 
 eco-signoff: $(ECO)/final.odb $(ECO)/synth/synth.v
 	$(ECO_MAKE) top-signoff

@@ -54,7 +54,8 @@ grade-checks: grade-build
 	$(GRADE_MAKE) tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim top-scan-sim-fault \
 	  tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault tile-floorplan-check \
 	  top-floorplan-check-routed spare-check-faults tile-final-faults top-final-faults tile-eco-fault \
-	  top-eco-fault grade-sram-duty
+	  top-eco-fault grade-sram-duty tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault \
+	  top-vt-check
 
 grade-handoff: grade-build
 	$(GRADE_MAKE) handoff handoff-check handoff-check-fault
