@@ -382,6 +382,11 @@ flat timing of the block       ``make top-flat-timing``    a period of 850 ps, a
 final stage checks             ``make tile-final-faults``  a cut chain and a wire across signal wires in the
                                ``make top-final-faults``   tile, a cell off its domain, a stage and an arm
                                                            changed in the block
+tile clock insertion and       ``make tile-clock-check``   the root clock buffer swapped for a delay cell,
+port-register arrivals                                     the leaf buffer of the most port registers made
+                                                           smaller (``make tile-clock-check-fault``)
+SLVT share of cells            ``make tile-vt-check``      RVT cells of the tile swapped for SLVT up to 30%
+                               ``make top-vt-check``       (``make tile-vt-check-fault``)
 ECO repair                     ``make tile-eco-fault``     a report of a copied-through layout, failing checks
                                ``make top-eco-fault``      left after repair, routing violations, an empty
                                                            report (run 023)
@@ -406,6 +411,19 @@ SRAM clock gates (release      ``make eco-tb-sram-clock``  the frozen RTL, which
 SRAM clocking of a netlist     ``make sram-duty-eco``      release 1.1's netlist taken as gated (``make
                                                            sram-duty-fault``)
 =============================  ==========================  ===================================================
+
+The clock check times the final tile at SS, TT and FF, one corner in each
+run, with the functional SDC and the corner's SPEF. The latest register
+arrival at SS, with the late derate and the clock port's driving cell, is
+held to the insertion limit of the design plan (ypsilanti-SFT Design Plan,
+section 6). At every corner the port registers' late arrivals, and their
+early arrivals, must each lie within the plan's 40 ps. A port register is
+one that a data input reaches or that drives an output, and every port
+but ``clk`` and ``scan_en`` must end on registers alone. The SLVT check
+counts the standard cells of one level as the final stage's report does,
+with taps and fill left out and the tiles counted at their own level. A
+missing file, an unparsed report line, a net without parasitics or a pin
+without an arrival fails either check.
 
 Release 1.2 gates each SRAM's clock with its chip enable (ypsilanti-SFT
 Release Notes, section 4). Its checker, in ``eco/tb_sram_clock.patch``, is
