@@ -144,9 +144,9 @@ SIM        := $(BUILD)/sim
 BENCH_TB   := tb/sft_tb_pkg.sv tb/sft_tb_apb_check.sv tb/sft_tb_reset_check.sv tb/sft_tb_stream_check.sv \
               tb/sft_tb.sv
 BENCH_SRC  := -f tb/sft_rtl.f $(BENCH_TB)
-LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle reset_cut
+LANES2_RUNS := basic stalls framing empty lanes burst apb reset_clk reset_apb reset_both run_toggle
 
-.PHONY: sim-lanes2 sim-xcheck sim-wrap sim-wrap-fault sim-cut sim-cut-fault
+.PHONY: sim-lanes2 sim-xcheck sim-wrap sim-wrap-fault sim-cut-fault
 
 # The RTL at two lanes must give the same results on every case; the
 # workload run is left out, because its rate halves by design
@@ -196,17 +196,11 @@ sim-wrap-fault:
 	@grep '^WRAP FAIL' $(WRAP_FAULT)/wrap.log | head -4
 	@echo "sim-wrap-fault: saturating counters found"
 
-# Cut plane after rst_n alone. The sign-off bench list is at its limit of
-# twelve runs, so run reset_cut is run here on the RTL.
+# Cut plane after rst_n alone. Run reset_clk of the sign-off bench goes on
+# with the cases of run reset_cut, which alone is shorter for the fault.
 CUT_RUN         := +test=reset_cut +period_ns=0.8889
 CUT_FAULT       := $(SIM)/cut_fault
 CUT_FAULT_PATCH := tests/faults/cut_plane_forgotten.patch
-
-sim-cut:
-	@$(SIMULATE) $(SIM)/cut.log sft_tb "" "$(CUT_RUN)" $(BENCH_SRC) \
-	  || { grep '^BENCH FAIL' $(SIM)/cut.log | head -10; tail -3 $(SIM)/cut.log; exit 1; }
-	@! grep -q '^BENCH FAIL' $(SIM)/cut.log || { grep '^BENCH FAIL' $(SIM)/cut.log | head -10; exit 1; }
-	@grep '^BENCH PASS' $(SIM)/cut.log
 
 # The run must fail on a copy of the RTL without the cut-plane flag, where
 # the tail of the cut plane comes out as a plane with a header of its own
@@ -227,4 +221,4 @@ sim-cut-fault:
 	@grep '^BENCH FAIL' $(CUT_FAULT)/reset_cut.log | head -4
 	@echo "sim-cut-fault: the tail of the cut plane was sent as a plane"
 
-ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault sim-cut sim-cut-fault
+ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault sim-cut-fault

@@ -38,7 +38,7 @@ top-views: $(TOP_VIEWS)/sft_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)
 # their signed-off layouts.
 SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim tile-scan-sim-fault top-scan-sim \
                  top-scan-sim-fault tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault \
-                 sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault tile-floorplan-check top-floorplan-check \
+                 sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault sim-cut-fault tile-floorplan-check top-floorplan-check \
                  floorplan-check-faults spare-check-faults tile-final-faults top-final-faults tile-eco-fault \
                  top-eco-fault tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check \
                  eco-xcheck eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \

@@ -198,9 +198,10 @@ Run              Case                Adds
                                      single-copy write, ``next`` with wrap, write and read in one command,
                                      each copy written alone, every ``pslverr`` case, unaligned and
                                      unmapped addresses, a counter read during a plane
-``reset_clk``    random              ``rst_n`` in mid-plane with results held and a counter read waiting,
+``reset_clk``    random, framing     ``rst_n`` in mid-plane with results held and a counter read waiting,
                                      then ``rst_n`` with run clear during a waiting template read, and an
-                                     access in the first ``pclk`` cycle after each
+                                     access in the first ``pclk`` cycle after each, then the cases of
+                                     ``reset_cut``
 ``reset_apb``    random              ``presetn`` at beat 128 with a read waiting through its release,
                                      register resets, the plane in progress finished, 500 cycles with no
                                      beat taken, then run set again with sequence numbers continuing
@@ -288,10 +289,12 @@ Run              Simulated cycles  Wall time
 ``run_toggle``   67,461            1.35 s
 ===============  ================  =========
 
-Run ``reset_cut`` is not in the sign-off command's list, which holds at most
-twelve runs, and is run on the RTL by ``make sim-cut``. It simulates 41,241
-``clk`` cycles, and took 1.3 s in Verilator while a release build loaded the
-machine. Its watchdog is the common 80 µs.
+The sign-off command's list holds at most twelve runs, so run ``reset_clk``
+goes on with the cases of run ``reset_cut``. The table gives ``reset_clk``
+without them. With them it simulates 75,740 ``clk`` cycles in the
+simulator, and its watchdog is 150 µs. Run ``reset_cut`` alone simulates
+41,241 cycles (1.3 s in Verilator while a release build loaded the machine)
+and is the run of ``make sim-cut-fault``.
 
 The workload run reads 500 fits per 1,000 cycles (2,560 windows in 5,120
 cycles over ten planes). The plane ends that bound the window can fall one
@@ -370,7 +373,7 @@ sequence and counter wrap      ``make sim-wrap``           PLANES and WINDOWS sa
                                                            sim-wrap-fault``), a saturating sequence number,
                                                            a header that repeats 0xFFFF, a counter read
                                                            whose upper half follows the counter
-cut plane after ``rst_n``      ``make sim-cut``            run control without the cut-plane flag (``make
+cut plane after ``rst_n``      run ``reset_clk``           run control without the cut-plane flag (``make
                                                            sim-cut-fault``)
 tile scan shift                ``make tile-scan-sim``      a flop fed from its own output
 block scan shift               ``make top-scan-sim``       the first flop of chain 12 fed from its own output
@@ -493,10 +496,6 @@ The following are known and not yet answered by a test.
 * Shift mode, ``test_mode`` and the scan chains are exercised only by the
   scan shift simulations, not by this testbench.
 * A run pulse shorter than the synchronizer is not tested.
-* Run ``reset_cut`` is outside the sign-off command's list of twelve runs,
-  so it counts for neither coverage nor mutants, is not run on the
-  netlists and is not run by ``make eco-tb-sram-clock``, which takes its
-  runs from that list.
 * Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, always with
   the source left holding the rest of the plane. A reset that falls within
   three ``clk`` edges of a beat with ``strip_last``, where that beat can

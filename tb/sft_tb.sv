@@ -2142,7 +2142,10 @@ module sft_tb;
       "lanes":      run_case("lanes", SINK_READY, 0);
       "burst":      run_burst();
       "apb":        run_apb();
-      "reset_clk":  run_reset_clk();
+      "reset_clk": begin
+        run_reset_clk();
+        run_reset_cut();
+      end
       "reset_apb":  run_reset_apb();
       "reset_both": run_reset_both();
       "run_toggle": run_run_toggle();
@@ -2156,7 +2159,7 @@ module sft_tb;
   initial begin : watchdog
     real  limit_ns;
     limit_ns = 80_000.0;
-    if ($test$plusargs("test=run_toggle")) begin
+    if ($test$plusargs("test=run_toggle") || $test$plusargs("test=reset_clk")) begin
       limit_ns = 150_000.0;
     end
     if ($test$plusargs("test=reset_both")) begin
