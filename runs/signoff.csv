@@ -32,7 +32,7 @@ sft_top,bench_fits_per_kcycle,500
 sft_top,cell_area_um2,4416.57
 sft_top,core_area_um2,96821.5
 sft_top,die_area_um2,96992.2
-sft_top,excepted_endpoints,3356
+sft_top,excepted_endpoints,3360
 sft_top,exceptions,15
 sft_top,hold_slack_ns,0.005041
 sft_top,max_delays_ns,10.8889
@@ -47,7 +47,7 @@ sft_top_1250,bench_fits_per_kcycle,500
 sft_top_1250,cell_area_um2,4485.46
 sft_top_1250,core_area_um2,96821.5
 sft_top_1250,die_area_um2,96992.2
-sft_top_1250,excepted_endpoints,3356
+sft_top_1250,excepted_endpoints,3360
 sft_top_1250,exceptions,15
 sft_top_1250,hold_slack_ns,0.011119
 sft_top_1250,max_delays_ns,10.8
@@ -62,7 +62,7 @@ sft_top_eco,bench_fits_per_kcycle,500
 sft_top_eco,cell_area_um2,4419.2
 sft_top_eco,core_area_um2,96821.5
 sft_top_eco,die_area_um2,96992.2
-sft_top_eco,excepted_endpoints,3356
+sft_top_eco,excepted_endpoints,3360
 sft_top_eco,exceptions,15
 sft_top_eco,hold_slack_ns,0.005351
 sft_top_eco,max_delays_ns,10.8889
