@@ -20,17 +20,20 @@ ports, registers and handshakes are given in the ypsilanti-SFT Interface
 Specification.
 
 The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-of the block and of the tile (section 9). These notes describe release 1.2,
-the block of release 1.1 with a clock gate in front of each of its ten
-SRAMs, added as an engineering change on the routed block (ypsilanti-SFT
-Release Notes, section 4). Release 1.3 added a 1.25 GHz grade of the same
-block, which release 1.4 signs off and section 11 describes where it
-differs. Its outline, pins,
-supply straps and the place of every cell of release 1.1 are unchanged, and
-so are the tile and its views. The power, the drop, the clock arrivals and
-the SDC reference pins of the block changed and are given for release 1.2
-(run 027). Figures that the change did not move name the run of release 1.0
-or 1.1 that made them.
+of the block and of the tile (section 9). These notes describe release 1.6.
+Its 1.125 GHz block is built as release 1.2 was: the block of release 1.1
+is laid out, and a clock gate in front of each of its ten SRAMs is added
+as an engineering change on the routed block (ypsilanti-SFT Release Notes,
+section 5). Release 1.5 added spare cells to both levels, and release 1.6
+mended the reception after a reset that cuts a plane and rebuilt both
+levels of both grades from synthesis (same notes, sections 1 and 2).
+Release 1.3 added a 1.25 GHz grade of the same block, and section 11
+describes where it differs. The outline, pins and supply straps are those
+of release 1.1. Each figure names the run that made it. The drops of
+sections 4.2 and 11.3 and the spare distances of section 12 are those of
+release 1.6 (run 039). Older figures were measured on earlier layouts of
+the same outline and pins, and the release notes give those of release 1.6
+where they moved.
 
 2. Outline and placement
 ========================
@@ -229,26 +232,18 @@ cycles loading templates. The state that draws most is sustained fitting
 level over the workload's sustained-rate window (``make drop-fitting``),
 with each tile at no less than its hottest power in place in the window
 (9.13 mW) and each SRAM at no less than the 2.0 mW (256x64) and 3.0 mW
-(256x128) that the specification assumes. The block then draws 108.36 mW.
-The drops of run 034 (release 1.4) and run 038 (release 1.5, with the
-spares) are given below, on the same grid, feeds and corner.
+(256x128) that the specification assumes. The block then draws 108.24 mW.
+The drops of release 1.6 (run 039) are given below.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
 =====  ================  ================  ================  =======================
-VDD    0.84%, 5.91 mV    1.60%, 11.2 mV    2.44%, 17.1 mV    0.56%, 3.9 mV
-VSS    0.81%, 5.65 mV    1.47%, 10.3 mV    2.28%, 16.0 mV    0.72%, 5.0 mV
-=====  ================  ================  ================  =======================
-
-=====  ================  ================  ================  =======================
-Rail   Tile, run 038     Top, run 038      Block, summed     Left of 3% for the chip
-=====  ================  ================  ================  =======================
 VDD    0.87%, 6.07 mV    1.60%, 11.2 mV    2.47%, 17.3 mV    0.53%, 3.7 mV
-VSS    0.84%, 5.87 mV    1.48%, 10.3 mV    2.32%, 16.2 mV    0.68%, 4.8 mV
+VSS    0.84%, 5.87 mV    1.48%, 10.3 mV    2.31%, 16.2 mV    0.69%, 4.8 mV
 =====  ================  ================  ================  =======================
 
 The chip should plan its grid for the remainder in sustained fitting, 0.53%
-of the supply on VDD in release 1.5, since the block can fit at the sustained rate for as
+of the supply on VDD, since the block can fit at the sustained rate for as
 long as strips arrive.
 
 4.3 Power
@@ -746,15 +741,16 @@ The following are known and remain open after release 1.2 (run 027).
 ----------
 
 Release 1.3 added a build of the block for a fit clock of 1.25 GHz
-(``sft_tile_1250`` and ``sft_top_1250``), and release 1.4 signs it off. Its function is release 1.2's,
+(``sft_tile_1250`` and ``sft_top_1250``). Its function is release 1.6's,
 with the SRAM clock gates, and it is built afresh from synthesis at 0.8 ns.
-Its hand-off LEFs equal release 1.2's in outline, pins, pin shapes and
-order, layers and obstructions (``make grade-lef-compare``, no mismatch on
-either level), and its pin table is that of section 3, so it drops into the
-same place in the chip. Everything in sections 2 to 10 holds for the grade
-except the figures given here, all from run 030, which gave the same as run
-029, and the drop of section 11.3, from run 034. Release 1.4 signs the
-grade off at the release bars (ypsilanti-SFT Release Notes, section 2).
+Its hand-off LEFs equal those of the first grade in outline, pins, pin
+shapes and order, layers and obstructions (``make grade-lef-compare``, no
+mismatch on either level), and its pin table is that of section 3, so it
+drops into the same place in the chip. Everything in sections 2 to 10 holds
+for the grade except the figures given here, all from run 030, which gave
+the same as run 029, and the drop of section 11.3, from run 039. Release 1.6
+signs the grade off at the release bars (ypsilanti-SFT Release Notes,
+section 1).
 
 11.2 Timing
 -----------
@@ -811,28 +807,20 @@ should budget 121 mW at TT for the grade in sustained fitting, against
 106 mW for release 1.2. The static drop of the grade over the whole
 workload is 0.86% in the tile and 1.19% in the top, 2.05% summed. In
 sustained fitting, computed as in section 4.2 with each tile at 10.48 mW,
-the block draws 122.35 mW, and the drops of run 034 are given below, with
-those of run 038 (release 1.5, 122.36 mW) after them.
+the block draws 122.35 mW, and the drops of release 1.6 (run 039) are
+given below.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
-=====  ================  ================  ================  =======================
-VDD    0.94%, 6.57 mV    1.83%, 12.8 mV    2.77%, 19.4 mV    0.23%, 1.6 mV
-VSS    0.96%, 6.75 mV    1.69%, 11.8 mV    2.66%, 18.6 mV    0.34%, 2.4 mV
-=====  ================  ================  ================  =======================
-
-=====  ================  ================  ================  =======================
-Rail   Tile, run 038     Top, run 038      Block, summed     Left of 3% for the chip
 =====  ================  ================  ================  =======================
 VDD    0.91%, 6.38 mV    1.84%, 12.8 mV    2.75%, 19.2 mV    0.25%, 1.8 mV
 VSS    0.87%, 6.12 mV    1.69%, 11.9 mV    2.57%, 18.0 mV    0.43%, 3.0 mV
 =====  ================  ================  ================  =======================
 
-The grade leaves the chip 0.23% (release 1.4) and 0.25% (release 1.5) of
-the supply on VDD in sustained fitting, against 0.56% and 0.53% with the
-first grade, so a chip that takes the grade needs a stiffer grid above the
-block, or must count its own drop from the M9 straps within 1.6 mV (1.8 mV
-in release 1.5).
+The grade leaves the chip 0.25% of the supply on VDD in sustained fitting,
+against 0.53% with the first grade, so a chip that takes the grade needs a
+stiffer grid above the block, or must count its own drop from the M9 straps
+within 1.8 mV.
 
 11.4 Hand-off SDC
 -----------------
@@ -881,12 +869,12 @@ Item                     Tile                             Block
 =======================  ===============================  ===============================
 Groups                   28, ``spare_g000`` to ``027``    244, ``spare_g000`` to ``243``
 Grid                     7 x 4, 15.0 x 14.6 um            22 x 21, 14.4 x 14.6 um
-Greatest cell distance   14.6 um                          14.3 um
+Greatest cell distance   14.6 um                          14.4 um
 Limit                    17 um                            17 um
 =======================  ===============================  ===============================
 
 The distance is the Manhattan distance from the centre of a standard cell
-to the centre of the nearest group on the final layout of release 1.5,
+to the centre of the nearest group on the final layout of release 1.6,
 for the worse of the two grades. In the tile, group ``n`` stands at column
 ``n mod 7`` and row ``n div 7`` of the grid, with centres at x = 8.58 +
 15.0 x column and y = 8.37 + 14.58 x row (um, R0), each within 0.2 um. The

@@ -6,7 +6,112 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 mends the reception after a reset of the ``clk`` domain alone
+that cuts a plane, adds the project's own checks of the tile's clock
+insertion, the spread of its port registers and the SLVT share, and
+rebuilds both grades from synthesis with the spares of release 1.5. The
+pins, the outline and the sign-off limits stay as they were, apart from the
+tile's new goal of at most 80 ps of clock skew. Both grades' hand-off views
+carry release 1.6. The release is commit c1c6161, signed off in run 039.
+
+1.1 Cut plane after rst_n
+-------------------------
+
+When ``rst_n`` alone fell while a plane was being received, and run was
+cleared around the reset and set again after it, the next start took the
+rest of the cut plane as beat 0 onwards of a plane of its own. That plane
+was fitted with positions counted from the wrong strip, sent with a
+framing error and counted by PLANES, WINDOWS and FRAME_ERRORS. The run
+control decided the drop only from the run bit in its first cycle out of
+reset. It now keeps a flag that the unit reset does not clear. The flag
+takes the receiving state at the first edge of the reset, is cleared while
+both domains are in reset or when the drop starts, and makes the next
+start drop up to and including the next beat with ``strip_last``
+(ypsilanti-SFT Interface Specification, section 4.1).
+
+Run ``reset_cut`` of the testbench cuts planes with ``rst_n`` alone, with
+run cleared before, during or by ``presetn``, with ``presetn`` between the
+release and the next run, and in the drop after beat 255, and checks that
+each start drops the rest and sends the next plane as sequence 0. The
+sign-off bench takes at most twelve runs, so run ``reset_clk`` goes on with
+these cases. On the run control of release 1.5 the run sends the tail of
+the cut plane as plane 0 and fails (``make sim-cut-fault``).
+
+The flag adds one flop and its gates to the spine. Its input is reached
+from the register file through the start of a run, like the other run
+control flops, so the crossing exception from ``pclk`` to ``clk`` covers
+four more endpoints (3,360 against 3,356). The figures of
+``runs/signoff.csv`` were renewed for that count with ``signoff run
+--record --only exceptions`` on the three blocks.
+
+1.2 Clock and threshold-voltage checks
+--------------------------------------
+
+The targets below were measured by the flow's reports but compared with no
+limit. They are now failing checks of both grades, in CI and in the
+release, and each was seen to fail on its planted fault.
+
+==============================  ========  ==================  ==================  ==============================
+Check                           Limit     Release 1.6         Grade               Planted fault
+==============================  ========  ==================  ==================  ==============================
+latest register clock arrival   350 ps    264.9 ps            284.9 ps            root clock buffer swapped for
+in the tile at SS                                                                 a delay cell
+spread of the tile's port       40 ps     23.4 ps             25.1 ps             leaf buffer of the most port
+registers, worst corner                                                           registers made smaller
+SLVT share of cells             28%       tile 8.8%, block    tile 11.6%, block   RVT cells swapped to SLVT
+                                          7.6%                12.5%               until 30%
+clock skew in the tile          80 ps     24.7 ps             30.3 ps             (the sign-off's goal)
+==============================  ========  ==================  ==================  ==============================
+
+The clock check times the final tile one corner at a time with its SPEF,
+with the clock port's driving cell and the late derate, and fails on a
+register without an arrival, a port that reaches anything but registers,
+or a net without parasitics. The SLVT check counts the standard cells of
+the level, taps and fill left out and the tiles at their own level.
+
+1.3 Release run
+---------------
+
+Run 039 is ``make release THREADS=5`` in a fresh checkout of commit
+c1c6161 with an empty ``build/`` and ``HOME``. It ran from start to end
+without a stop and exited 0 after 2 h 07 min. All five levels passed at
+the release bars:
+
+=================  ======================  ======================  ==========
+Level              Verdict (run 039)       Setup, hold             Power
+=================  ======================  ======================  ==========
+``sft_tile``       SIGNOFF PASS            +18.1 ps, +0.4 ps       6.03 mW
+``sft_top``        SIGNOFF PASS            +49.4 ps, +8.4 ps       86.20 mW
+``sft_top_eco``    SIGNOFF PASS            +12.9 ps, +7.5 ps       59.73 mW
+``sft_tile_1250``  SIGNOFF PASS            +10.0 ps, +4.9 ps       6.79 mW
+``sft_top_1250``   SIGNOFF PASS            +12.1 ps, +9.6 ps       66.80 mW
+=================  ======================  ======================  ==========
+
+The tiles give release 1.5's figures, since their sources did not change.
+Every own check of both grades passed and every planted fault failed, and
+both hand-offs were built and read back. The drops in sustained fitting
+summed 2.47% (VDD) for the first grade and 2.75% for the grade, against
+3%, and the hand-off abstracts of both grades keep every pin of release
+1.4 (runs/039_release.rst).
+
+1.4 Open items
+--------------
+
+* Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
+  an HB1 delay cell.
+* The spares are sized for the plan's two changes, but no change has been
+  made with them. The cut-plane mend was laid out in a new run of both
+  grades.
+* The rule that every data port of the tile ends on registers alone, part
+  of the clock check, has no planted fault, and the block's SLVT check was
+  not seen to fail on a bad block (its script is the tile's).
+* Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, and a reset
+  within three ``clk`` edges of a beat with ``strip_last`` is not tested.
+
+2. Release 1.5
 ==============
 
 Release 1.5 puts spare cells into both levels of both grades as a new base
@@ -14,10 +119,9 @@ layout. It changes no RTL and no function, and the pins, the outline and
 the sign-off limits stay as they were. The candidate is commit 501e350,
 with the drop count of commit 50895f9. In run 038 all five levels read
 SIGNOFF PASS at the release bars, but the run stopped before its end
-(section 1.3), so release 1.5 is not closed, and release 1.2 stays the
-1.125 GHz hand-off and release 1.4 the grade's until a whole run passes.
+(section 2.3). Release 1.6 carries the spares, and its run 039 ran whole.
 
-1.1 Spare cells
+2.1 Spare cells
 ---------------
 
 Each level carries groups of ten tied RVT cells (one scan flop, an AO22,
@@ -31,7 +135,7 @@ the plan's 17 um. The spare flops have tied clock pins and are on no scan
 chain. The sign-off's structure, equivalence and clock checks pass with the
 spares in and need no entry for them (runs/035_spare_cells.rst).
 
-1.2 Room in the grade's tile
+2.2 Room in the grade's tile
 ----------------------------
 
 The spares took the 1.25 GHz tile to 60.5% routed utilization, over the
@@ -50,11 +154,11 @@ spine took a fourth delay buffer and arrived up to 604.5 ps, over the
 limit is now taken back. Release 1.2's tile and block route to the same
 DEFs as before both changes (runs/037_release.rst).
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 Run 037, ``make release THREADS=5`` in a fresh checkout of commit a480908,
-failed: the grade's tile on its drop (section 1.2), and the first grade's
+failed: the grade's tile on its drop (section 2.2), and the first grade's
 blocks on the ``record`` check alone, whose figures were those of release
 1.4's layouts. The figures were renewed, the grade block's synthesized
 cell count with them, since its synthesis reads the grade tile's changed
@@ -95,7 +199,7 @@ The drops in sustained fitting are 2.47% (VDD, summed) for release 1.2 and
 2.75% for the grade, against 3% a rail, with the tile at 0.87% and 0.91%
 of its 1% share and the block at 1.60% and 1.84% of its 2%.
 
-1.4 New checks
+2.4 New checks
 --------------
 
 The checks below are new. Each must fail on its planted fault.
@@ -111,18 +215,19 @@ Pins against release 1.4          both grades' hand-off abstracts keep   the mov
                                   every pin of release 1.4's             abstract comparison
 ================================  =====================================  ===================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 * No single ``make release`` has run from start to end on one commit of
   release 1.5. Run 038 stopped on the drop count, and its last targets
-  ran by hand after the fix, in the same build.
+  ran by hand after the fix, in the same build. Run 039 of release 1.6 ran
+  whole.
 * Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
   an HB1 delay cell, against 4.5 ps in release 1.4.
 * The spares are sized for the plan's two changes, but no change has been
   made with them.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 The candidate for release 1.4 is commit 1a26ed9 of this repository. It
@@ -133,9 +238,9 @@ specification assumes for the drop. The layouts of both grades are those of
 release 1.3, unchanged. Release 1.2 stays the 1.125 GHz hand-off, and the
 grade's hand-off views now carry release 1.4. Run 034 is ``make release
 THREADS=7`` in a fresh checkout of the candidate with an empty ``build/``
-(section 2.3).
+(section 3.3).
 
-2.1 The reset sweep's check
+3.1 The reset sweep's check
 ---------------------------
 
 The testbench's reset sweep abandons a template read at the ``pclk`` edge at
@@ -159,7 +264,7 @@ run. The grade's rows left ``tb/pending``, which is now removed, and the
 grade's bench, gate-level, coverage and mutant checks pass in full at
 0.8 ns.
 
-2.2 Static drop in sustained fitting
+3.2 Static drop in sustained fitting
 ------------------------------------
 
 The sign-off computes the drop at the whole workload's power, in which the
@@ -190,7 +295,7 @@ Every level meets its share and every rail its 3%, so the grid of neither
 grade was changed. The grade's margins are small: 0.035 points in the
 tile, 0.165 at the block and 0.227 on VDD summed.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Run 034 is ``make release THREADS=7`` in a fresh checkout of commit 1a26ed9
@@ -204,11 +309,11 @@ and ``sft_top_1250`` (+16.5 ps, +9.4 ps, 66.99 mW). The drop in sustained
 fitting gave run 033's figures on both grades. Every own check of release
 1.3 ran again on both grades and passed, every planted fault failed, and
 both hand-offs were built and read back (runs/034_release.rst). Besides the
-layout checks of section 3.6, these include the four-state check, the wrap
+layout checks of section 4.6, these include the four-state check, the wrap
 testbench, the SRAM clock checker, and the corner trial, orientation check
 and SDC port slacks of the hand-off read-back.
 
-2.4 New checks
+3.4 New checks
 --------------
 
 Each check below is part of ``make release``, and each was seen to fail on
@@ -219,11 +324,11 @@ Check                             Result                                  Seen t
 ================================  ======================================  ======================================
 reset sweep of the testbench      ``reset_both`` passes at 0.8 ns         a completed read recorded as
                                                                           abandoned (sign-off ``faults``)
-drop in sustained fitting         section 2.2                             a window 1 ns off, a block without
+drop in sustained fitting         section 3.2                             a window 1 ns off, a block without
                                                                           the SRAM addition
 ================================  ======================================  ======================================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The open item of release 1.3 on the reset sweep is closed. No item is
@@ -231,7 +336,7 @@ added. The sustained-fitting power and the tile counts of the drop runs
 rest on the project's own measurement of the window, and the SRAM figures
 on the macros' typical-only views.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 The candidate for release 1.3 is commit f597871 of this repository. It adds
@@ -258,12 +363,12 @@ section 2).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
-exactly 0.8 ns on a tie in the locked testbench (section 3.5), so bench,
+exactly 0.8 ns on a tie in the locked testbench (section 4.5), so bench,
 gatesim, coverage and mutants stand open in ``tb/pending`` and the grade's
 verdict is SIGNOFF OPEN. An open item fails the release bars, so the grade
 was signed off without them.
 
-3.1 The grade
+4.1 The grade
 -------------
 
 The fit clock's period is now a setting. ``constraints/grade.tcl`` gives the
@@ -285,7 +390,7 @@ level above the nearest leaf, and is brought to the spine registers' target
 by delay buffers, so the SRAM clock pins are balanced with the rest of
 ``clk``.
 
-3.2 Closure
+4.2 Closure
 -----------
 
 Release 1.2's routed layouts, timed at 0.8 ns, missed setup by 59.2 ps in
@@ -336,7 +441,7 @@ Tile views against extraction    within 5 ps                  0.6 ps worst arc
 The outline, channels, layers and keep-out are release 1.2's, and the
 floorplan check of both routed levels passed.
 
-3.3 Outline and pins against release 1.2
+4.3 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make grade-lef-compare`` compares the grade's hand-off LEF of each level
@@ -347,7 +452,7 @@ own release 1.2 hand-off. The check failed on a tile pin
 moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
 integration notes, held to the hand-off views, is unchanged.
 
-3.4 Power
+4.4 Power
 ---------
 
 Before the grade's first sign-off run, its power was estimated from release
@@ -366,7 +471,7 @@ the signed-off layouts. In run 030, in sustained fitting, release 1.2 drew
 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release 1.2's
 notes estimated.
 
-3.5 The reset sweep at 0.8 ns
+4.5 The reset sweep at 0.8 ns
 -----------------------------
 
 The testbench's ``reset_both`` run sweeps the start of a reset over a
@@ -379,7 +484,7 @@ read only when it ended after the reset started, so it fails four of its
 0.8001 ns and at 0.8889 ns. The bench is locked, so the run stays at 0.8 ns,
 and its misses stand in ``tb/pending`` for the grade's configurations only.
 
-3.6 New checks
+4.6 New checks
 --------------
 
 Each check below is part of ``make signoff`` unless marked, and each was
@@ -394,7 +499,7 @@ path classes                      every class of the grade positive       a tabl
 summed drop                       2.05%, within 3%                        a tile drop of 2.5%
 grade's design description        period of the limits and of the         the 1.125 GHz limits against the
                                   constraints agree                       1.25 GHz grade
-measured power                    section 3.4                             a tile without SPEF, a period the
+measured power                    section 4.4                             a tile without SPEF, a period the
                                                                           SDC does not give, a run whose
                                                                           period differs from the simulated
                                                                           one (once, on a working build)
@@ -406,11 +511,11 @@ two faults, the views against extraction and their fault, the floorplan
 checks, the final-stage and ECO faults, the chip-enable duty count of the
 gated netlist, and the hand-off read-back with its faults.
 
-3.7 Open items added
+4.7 Open items added
 --------------------
 
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
-  which the locked testbench fails on a tie (section 3.5).
+  which the locked testbench fails on a tie (section 4.5).
 * The sustained-fitting power is a measurement of the project's own, with
   the tiles' activity in place, while the sign-off counts each tile at its
   own run's power. Over the whole workload the two differ by about 15%,
@@ -418,7 +523,7 @@ gated netlist, and the hand-off read-back with its faults.
 * The grade's SRAM figures rest on the same typical-only views as release
   1.2's.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 6fa7583 of this repository. It is the block of
@@ -433,7 +538,7 @@ layouts, and built and read back the hand-off views of the changed block.
 All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
 release 1.0 (commit 9213fd8) stay buildable from their commits.
 
-4.1 The change
+5.1 The change
 --------------
 
 The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
@@ -475,7 +580,7 @@ The flow scripts and constraints of release 1.1 did not change, and make
 rebuilds release 1.1's routed block as before. The block's repair and final
 stages run unchanged in the change's own folder (``build/sft_top_eco``).
 
-4.2 Clock arrival at the SRAMs
+5.2 Clock arrival at the SRAMs
 ------------------------------
 
 The tap point of each gate was chosen to keep the SRAM clock arrivals near
@@ -499,7 +604,7 @@ tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
 change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
 FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 
-4.3 Paths through the gates
+5.3 Paths through the gates
 ---------------------------
 
 Every path that the gates touch was read in both layouts
@@ -537,7 +642,7 @@ worst setup path at SS (51.9 ps in the sign-off, against 58.2 ps on another
 path in release 1.1). No path needed repair, and no target or budget was
 relaxed.
 
-4.4 Sign-off of the change
+5.4 Sign-off of the change
 --------------------------
 
 ``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
@@ -549,7 +654,7 @@ ten cells to the tree, and the routing layers M1 to M7 because the changed
 nets are routed again. The design's RTL is the patched copy, and
 ``files.synth`` is its synthesized netlist, so the equivalence check proves
 the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
-61.7 mW (section 4.5). The figures of the frozen check in run 027 are given
+61.7 mW (section 5.5). The figures of the frozen check in run 027 are given
 below.
 
 ============================  ======
@@ -565,7 +670,7 @@ nets rerouted                 44
 The sign-off counts 44 rerouted nets against the stage's 35, because it
 also counts nets whose wires the router moved beside the changed ones.
 
-4.5 Power
+5.5 Power
 ---------
 
 Each SRAM's chip-enable duty in the workload was counted on release 1.1's
@@ -594,13 +699,13 @@ its worst point lies in a tile in both layouts. The workload run includes
 the template load, in which the copies are written in turn. Over the run's
 measured part of sustained fitting alone, the same count estimates 77.7 mW.
 
-4.6 New checks
+5.6 New checks
 --------------
 
 Each check below is part of ``make signoff``, and those marked CI also of
 ``make ci``. Each was seen to fail on the input given, except the
 four-state check, for which no fault was planted. The path table joined
-``make signoff`` after commit 6fa7583 (section 4.3).
+``make signoff`` after commit 6fa7583 (section 5.3).
 
 ===============================  ======================================  ======================================
 Check                            Result in run 027                       Seen to fail on
@@ -612,8 +717,8 @@ duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release
                                  none with the chip enable low           clocked over 31,000 times with its
                                                                          enable low
 four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
-SRAM clock arrivals              table of section 4.2                    a table without ten SRAMs
-SRAM paths                       table of section 4.3, no negative       a negative slack
+SRAM clock arrivals              table of section 5.2                    a table without ten SRAMs
+SRAM paths                       table of section 5.3, no negative       a negative slack
                                  slack
 ===============================  ======================================  ======================================
 
@@ -622,7 +727,7 @@ The checks of the block layout ran on the changed block as on release
 flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
 floorplan check of the routed block, the hand-off read-back and its faults.
 
-4.7 Hand-off files against release 1.1
+5.7 Hand-off files against release 1.1
 --------------------------------------
 
 ``make eco-handoff`` collects the views of release 1.2 in ``build/handoff``,
@@ -650,7 +755,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 ``RELEASE``                     release 1.2
 ==============================  ======================================================
 
-4.8 Open items added
+5.8 Open items added
 --------------------
 
 * The SRAM clock checker runs in a testbench top of its own, because the
@@ -666,7 +771,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 * The power goal rests on the whole workload run, whose template load keeps
   most SRAMs disabled. In sustained fitting the block draws more.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -679,7 +784,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-5.1 Changes in the views
+6.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -703,11 +808,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 5.3 checked it. The SDC is written per
+stated because the trial of section 6.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-5.2 What did not change
+6.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -715,7 +820,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-5.3 New checks
+6.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -743,7 +848,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-5.4 Open items added
+6.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -756,7 +861,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -769,7 +874,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-7. Deliverables
+8. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -806,13 +911,14 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-8. Targets
+9. Targets
 ==========
 
 The targets of the specification are given below against the figures of
 the release run of 1.2, for the tile and the changed block. Sign-off figures
 come from each level's report, the others from the project's own checks in
-the same run. Release 1.1's figures are those of run 026.
+the same run. Release 1.1's figures are those of run 026, and release
+1.6's are given in section 1 and in the README.
 
 ===============================  ===========================  =====================================  ====================
 Target                           Limit                        Release run 027                        Measured by
@@ -847,8 +953,8 @@ Power of the change (goal)       at most 61.7 mW              59.37 mW in the wo
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-9. Estimates
-============
+10. Estimates
+=============
 
 The following figures are estimates, for the reasons given.
 
@@ -870,12 +976,12 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-10. Not checked
+11. Not checked
 ===============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
 and 1.2 except where an item says otherwise. The block of release 1.2 was
-checked as that of release 1.1, with the checks of section 4.6 added.
+checked as that of release 1.1, with the checks of section 5.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -893,7 +999,7 @@ checked as that of release 1.1, with the checks of section 4.6 added.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 5.3), not by a sign-off in MX.
+  placement in a chip (section 6.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -908,12 +1014,12 @@ checked as that of release 1.1, with the checks of section 4.6 added.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-11. Known weaknesses
+12. Known weaknesses
 ====================
 
 The following stay open after releases 1.0 to 1.2. None of them is a
 failing check. Those that releases 1.2 and 1.1 added are listed in sections
-4.8 and 5.4.
+5.8 and 6.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -935,7 +1041,7 @@ failing check. Those that releases 1.2 and 1.1 added are listed in sections
   stages after routing (the gate stage, then the repair and final stages),
   with no timing repair needed.
 
-12. Hand-off read-back
+13. Hand-off read-back
 ======================
 
 ``make handoff-check`` read the views of the release back as an integrator

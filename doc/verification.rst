@@ -429,7 +429,7 @@ missing file, an unparsed report line, a net without parasitics or a pin
 without an arrival fails either check.
 
 Release 1.2 gates each SRAM's clock with its chip enable (ypsilanti-SFT
-Release Notes, section 4). Its checker, in ``eco/tb_sram_clock.patch``, is
+Release Notes, section 5). Its checker, in ``eco/tb_sram_clock.patch``, is
 a top of its own, ``sft_sram_clock_tb``, that runs ``sft_tb`` unchanged as
 its only instance and watches the clock pin of each of the ten SRAMs,
 because the sign-off testbench must not reach inside the block. In each
