@@ -118,7 +118,7 @@ spare-check-faults: $(TILE)/detail_place.odb
 ci-tile: tile-place tile-place-faults tile-equiv-rtl tile-views tile-floorplan-check spare-check-faults \
          tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault
 
-ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults top-vt-check
+ci-top: top-place top-place-faults top-floorplan-check floorplan-check-faults top-vt-check top-vt-check-fault
 
 ci-early: tile-early top-early
 

@@ -55,7 +55,7 @@ grade-checks: grade-build
 	  tile-views-check tile-views-check-fault top-flat-timing top-flat-timing-fault tile-floorplan-check \
 	  top-floorplan-check-routed spare-check-faults tile-final-faults top-final-faults tile-eco-fault \
 	  top-eco-fault grade-sram-duty tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault \
-	  top-vt-check
+	  top-vt-check top-vt-check-fault
 
 grade-handoff: grade-build
 	$(GRADE_MAKE) handoff handoff-check handoff-check-fault

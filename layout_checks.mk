@@ -2,7 +2,7 @@
 # layout_checks.mk : clock and SLVT share checks of the routed layouts
 # ==============================================================================
 
-.PHONY: tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault top-vt-check
+.PHONY: tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault top-vt-check top-vt-check-fault
 
 # ------------------------------------------------------------------------------
 # Tile clock
@@ -26,15 +26,16 @@ tile-clock-check: $(TILE)/final.odb
 	done; \
 	exit $$failed
 
-# The root clock buffer swapped for a delay cell, and the leaf buffer of the
-# most port registers made smaller, are each planted in a copy of the
-# repaired tile, which the final stage then completes. The check must fail
-# each at SS for its own limit.
+# The root clock buffer swapped for a delay cell, the leaf buffer of the
+# most port registers made smaller, and an output driven straight from an
+# input are each planted in a copy of the repaired tile, which the final
+# stage then completes. The check must fail each at SS for its own rule.
 tile-clock-check-fault: $(TILE)/eco.odb
 	@rm -rf $(CLOCK_FAULTS)
-	@for fault in late skew; do \
+	@for fault in late skew port; do \
 	  dir=$(CLOCK_FAULTS)/$$fault; mkdir -p $$dir; \
-	  case $$fault in late) expected='clock insertion' ;; skew) expected='port-register arrivals' ;; esac; \
+	  case $$fault in late) expected='clock insertion' ;; skew) expected='port-register arrivals' ;; \
+	    port) expected='port win_valid reaches port win_credit' ;; esac; \
 	  FAULT=$$fault FAULT_DIR=$$dir $(LAYOUT) flow/tile/faults.tcl > $$dir/plant.log 2>&1 \
 	    || { echo "  $$fault: the fault could not be planted"; exit 1; }; \
 	  TILE_DIR=$$dir $(LAYOUT) flow/tile/final.tcl > $$dir/final.log 2>&1 \
@@ -42,7 +43,7 @@ tile-clock-check-fault: $(TILE)/eco.odb
 	  if $(call check_tile_clock,$$dir,ss,$$dir/ss) > $$dir/ss.log 2>&1; then \
 	    echo "  $$fault: the clock check passed, it missed the fault"; exit 1; \
 	  fi; \
-	  grep -h -e 'swapped' -e 'resized' $$dir/plant.log | tail -1 | sed "s/^/  $$fault: /"; \
+	  grep -h -e 'swapped' -e 'resized' -e 'connected' $$dir/plant.log | tail -1 | sed "s/^/  $$fault: /"; \
 	  grep -h 'CHECK FAILED' $$dir/ss.log | sed "s/^/  $$fault: /" || true; \
 	  grep -q "CHECK FAILED: $$expected" $$dir/ss.log || { echo "  $$fault: no failure of the $$expected"; exit 1; }; \
 	done
@@ -74,16 +75,24 @@ tile-vt-check: $(TILE)/final.odb
 top-vt-check: $(TOP)/final.odb
 	$(call vt_share_check,$(notdir $(TOP)),$(TOP)/final.odb)
 
-# RVT cells of a copy of the final tile swapped for their SLVT twins until
-# SLVT holds 30% must fail the check
-tile-vt-check-fault: $(TILE)/final.odb
-	@rm -rf $(VT_FAULT)
-	@mkdir -p $(VT_FAULT)
-	@FAULT=slvt FAULT_DIR=$(VT_FAULT) $(LAYOUT) flow/tile/faults.tcl > $(VT_FAULT)/plant.log 2>&1 \
+# $(call vt_share_fault,LEVEL,FAULT_SCRIPT): RVT cells of a copy of the
+# level's final database swapped for their SLVT twins until SLVT holds 30%
+# must fail the check
+define vt_share_fault
+	@rm -rf $(VT_FAULT)/$(1)
+	@mkdir -p $(VT_FAULT)/$(1)
+	@FAULT=slvt FAULT_DIR=$(VT_FAULT)/$(1) $(LAYOUT) $(2) > $(VT_FAULT)/$(1)/plant.log 2>&1 \
 	  || { echo "  slvt: the fault could not be planted"; exit 1; }
-	@if $(call check_vt_share,$(notdir $(TILE)),$(VT_FAULT)/final.odb,$(VT_FAULT)/vt) > $(VT_FAULT)/check.log 2>&1; then \
+	@if $(call check_vt_share,$(1),$(VT_FAULT)/$(1)/final.odb,$(VT_FAULT)/$(1)/vt) > $(VT_FAULT)/$(1)/check.log 2>&1; then \
 	  echo "  slvt: the SLVT check passed, it missed the fault"; exit 1; \
 	fi
-	@grep -h 'swapped' $(VT_FAULT)/plant.log | sed 's/^/  slvt: /'
-	@grep -h 'CHECK FAILED' $(VT_FAULT)/check.log | sed 's/^/  slvt: /' || true
-	@grep -q 'CHECK FAILED: SLVT share' $(VT_FAULT)/check.log || { echo "  slvt: no failure of the SLVT share"; exit 1; }
+	@grep -h 'swapped' $(VT_FAULT)/$(1)/plant.log | sed 's/^/  slvt: /'
+	@grep -h 'CHECK FAILED' $(VT_FAULT)/$(1)/check.log | sed 's/^/  slvt: /' || true
+	@grep -q 'CHECK FAILED: SLVT share' $(VT_FAULT)/$(1)/check.log || { echo "  slvt: no failure of the SLVT share"; exit 1; }
+endef
+
+tile-vt-check-fault: $(TILE)/final.odb
+	$(call vt_share_fault,$(notdir $(TILE)),flow/tile/faults.tcl)
+
+top-vt-check-fault: $(TOP)/final.odb
+	$(call vt_share_fault,$(notdir $(TOP)),flow/top/faults.tcl)

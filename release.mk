@@ -43,7 +43,7 @@ SIGNOFF_FIRST := tile-signoff top-signoff tile-timing top-timing tile-scan-sim t
                  top-eco-fault tile-equiv-rtl eco-rtl-check eco-signoff eco-views eco-checks eco-floorplan-check \
                  eco-xcheck eco-tb-sram-clock eco-tb-fault sram-duty sram-duty-eco sram-duty-fault eco-sram-arrivals \
                  eco-sram-paths eco-power power-fitting power-fitting-fault drop-fitting drop-fitting-fault \
-                 eco-handoff tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault top-vt-check
+                 eco-handoff tile-clock-check tile-clock-check-fault tile-vt-check tile-vt-check-fault top-vt-check top-vt-check-fault
 SIGNOFF_GRADE := grade-signoff grade-checks grade-power-fitting grade-drop-fitting grade-handoff
 SIGNOFF_BOTH  := grade-lef-compare grade-lef-compare-fault release-lef-compare grade-paths grade-power
 

@@ -105,9 +105,10 @@ summed 2.47% (VDD) for the first grade and 2.75% for the grade, against
 * The spares are sized for the plan's two changes, but no change has been
   made with them. The cut-plane mend was laid out in a new run of both
   grades.
-* The rule that every data port of the tile ends on registers alone, part
-  of the clock check, has no planted fault, and the block's SLVT check was
-  not seen to fail on a bad block (its script is the tile's).
+* Run 039 did not run two planted faults added after it, an output of
+  the tile driven from an input (``make tile-clock-check-fault``) and SLVT
+  swapped into the block (``make top-vt-check-fault``). Both fail their
+  checks in CI.
 * Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, and a reset
   within three ``clk`` edges of a beat with ``strip_last`` is not tested.
 

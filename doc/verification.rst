@@ -387,9 +387,11 @@ final stage checks             ``make tile-final-faults``  a cut chain and a wir
                                                            changed in the block
 tile clock insertion and       ``make tile-clock-check``   the root clock buffer swapped for a delay cell,
 port-register arrivals                                     the leaf buffer of the most port registers made
-                                                           smaller (``make tile-clock-check-fault``)
-SLVT share of cells            ``make tile-vt-check``      RVT cells of the tile swapped for SLVT up to 30%
-                               ``make top-vt-check``       (``make tile-vt-check-fault``)
+                                                           smaller, ``win_credit`` driven from ``win_valid``
+                                                           (``make tile-clock-check-fault``)
+SLVT share of cells            ``make tile-vt-check``      RVT cells swapped for SLVT up to 30% in the tile
+                               ``make top-vt-check``       and in the block (``make tile-vt-check-fault``,
+                                                           ``make top-vt-check-fault``)
 ECO repair                     ``make tile-eco-fault``     a report of a copied-through layout, failing checks
                                ``make top-eco-fault``      left after repair, routing violations, an empty
                                                            report (run 023)
@@ -421,8 +423,10 @@ arrival at SS, with the late derate and the clock port's driving cell, is
 held to the insertion limit of the design plan (ypsilanti-SFT Design Plan,
 section 6). At every corner the port registers' late arrivals, and their
 early arrivals, must each lie within the plan's 40 ps. A port register is
-one that a data input reaches or that drives an output, and every port
-but ``clk`` and ``scan_en`` must end on registers alone. The SLVT check
+one that a data input reaches or that drives an output. Every input but
+``clk`` and ``scan_en`` must reach registers and no other endpoint, and
+every output must start from registers, so a path from port to port
+fails. The SLVT check
 counts the standard cells of one level as the final stage's report does,
 with taps and fill left out and the tiles counted at their own level. A
 missing file, an unparsed report line, a net without parasitics or a pin

@@ -113,8 +113,9 @@ grades:
 3. Not checked
 ==============
 
-* The rule of the clock check that every data port of the tile ends on
-  registers has no planted fault, and the block's SLVT check was not seen
-  to fail on a bad block.
+* The rule of the clock check that no path runs from port to port had no
+  planted fault in this run, and the block's SLVT check was not seen to
+  fail on a bad block. Both faults were added after the run and fail in
+  CI.
 * Run ``reset_cut`` cuts planes at beats 64, 128 and 256 only.
 * The SRAM figures rest on the macros' typical-only views.

@@ -7,8 +7,9 @@ source flow/common/eco.tcl
 source flow/common/clock.tcl
 source flow/tile/config.tcl
 source scripts/targets.tcl
+source scripts/vt_fault.tcl
 
-set stage [dict get {chain eco short eco slow route supply pdn macro pdn late eco skew eco slvt final} $::env(FAULT)]
+set stage [dict get {chain eco short eco slow route supply pdn macro pdn late eco skew eco port eco slvt final} $::env(FAULT)]
 if {$::env(FAULT) in {slow late skew}} {
   read_libraries
 }
@@ -205,37 +206,23 @@ switch $::env(FAULT) {
     }
     reroute_swapped_cells $cells [list $inst]
   }
+  port {
+    # The output win_credit is driven from the net of the input win_valid
+    # instead of its register, so one port reaches another through no
+    # register at all
+    set input  [$block findBTerm win_valid]
+    set output [$block findBTerm win_credit]
+    set old    [$output getNet]
+    set cells  [cell_states]
+    global_route -start_incremental
+    $output disconnect
+    $output connect [$input getNet]
+    destroy_wires [list [$old getName] [[$input getNet] getName]]
+    puts "connected win_credit to [[$input getNet] getName] in place of [$old getName]"
+    reroute_swapped_cells $cells {}
+  }
   slvt {
-    # Standard RVT cells take their SLVT twins, which have the same
-    # footprint, in name order until SLVT holds 2 points past the limit
-    set cells {}
-    set slvt  0
-    set total 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE"} continue
-      set master [[$inst getMaster] getName]
-      if {[string match *_ASAP7_75t_SL $master]} {
-        incr slvt
-      } elseif {[string match *_ASAP7_75t_R $master]} {
-        lappend cells [$inst getName]
-      }
-      incr total
-    }
-    set goal [expr {int(ceil(($slvt_share_limit + 2) / 100.0 * $total))}]
-    set swapped 0
-    foreach name [lsort -dictionary $cells] {
-      if {$slvt >= $goal} break
-      set inst [$block findInst $name]
-      set twin [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
-      if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
-      $inst swapMaster $twin
-      incr slvt
-      incr swapped
-    }
-    if {$slvt < $goal} {
-      error "only $slvt of $total cells could be made SLVT"
-    }
-    puts "swapped $swapped RVT cells for their SLVT twins, $slvt of $total cells now SLVT"
+    swap_to_slvt $slvt_share_limit
   }
   supply {
     # The connection rules are lost, so global_connect cannot mend the

@@ -7,8 +7,10 @@ source flow/common/scan.tcl
 source flow/common/eco.tcl
 source flow/top/config.tcl
 source flow/top/chains.tcl
+source scripts/vt_fault.tcl
+source scripts/targets.tcl
 
-set stage [dict get {domain eco stage eco arm eco late route supply pdn macro pdn} $::env(FAULT)]
+set stage [dict get {domain eco stage eco arm eco late route supply pdn macro pdn slvt final} $::env(FAULT)]
 if {$::env(FAULT) eq "late"} {
   read_libraries 1
   read_tile_libraries
@@ -150,6 +152,9 @@ switch $::env(FAULT) {
     puts "set [$leaf getName] to $late_master, clocking [$flop getName]"
     puts [format "hold slack at FF now %.1f ps" [worst_slack -min -corner ff]]
     file delete $spef
+  }
+  slvt {
+    swap_to_slvt $slvt_share_limit
   }
   default {
     error "unknown fault $::env(FAULT)"
