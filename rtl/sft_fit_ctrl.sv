@@ -178,12 +178,14 @@ module sft_fit_ctrl
 
   // A reset of this domain alone that cuts a plane or a drop leaves the rest
   // of that plane at the source, so the next start drops up to its
-  // strip_last. The flag is not cleared by the unit reset: it takes the
-  // receiving state at the first reset edge, and is cleared while both
-  // domains are in reset or when the start that begins the drop is taken.
+  // strip_last. The flag is not cleared by the unit reset. At the first
+  // reset edge it takes whether a plane or a drop is under way: receiving,
+  // or the resync pulse of a drop that has begun and shows in receiving only
+  // from the next edge. It is cleared while both domains are in reset or
+  // when the start that begins the drop is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (receiving) begin
+      if (receiving | rx_resync) begin
         cut_pending <= 1'b1;
       end else if (!pclk_alive_sync) begin
         cut_pending <= 1'b0;
