@@ -197,28 +197,64 @@ sim-wrap-fault:
 	@echo "sim-wrap-fault: saturating counters found"
 
 # Cut plane after rst_n alone. Run reset_clk of the sign-off bench goes on
-# with the cases of run reset_cut, which alone is shorter for the fault.
-CUT_RUN         := +test=reset_cut +period_ns=0.8889
-CUT_FAULT       := $(SIM)/cut_fault
-CUT_FAULT_PATCH := tests/faults/cut_plane_forgotten.patch
+# with the cases of run reset_cut, which alone is shorter for the faults.
+CUT_RUN    := +test=reset_cut +period_ns=0.8889
+CUT_FAULTS := cut_plane_forgotten cut_drop_forgotten
 
-# The run must fail on a copy of the RTL without the cut-plane flag, where
-# the tail of the cut plane comes out as a plane with a header of its own
-sim-cut-fault:
-	@rm -rf $(CUT_FAULT) && mkdir -p $(CUT_FAULT)/rtl && cp rtl/*.sv $(CUT_FAULT)/rtl/
-	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(CUT_FAULT) < $(CUT_FAULT_PATCH) > $(CUT_FAULT)/patch.log \
-	  || { cat $(CUT_FAULT)/patch.log; echo "sim-cut-fault: $(CUT_FAULT_PATCH) does not apply"; exit 1; }
-	@! grep -q -e offset -e fuzz $(CUT_FAULT)/patch.log \
-	  || { cat $(CUT_FAULT)/patch.log; echo "sim-cut-fault: $(CUT_FAULT_PATCH) applies only with an offset"; exit 1; }
-	@sed 's#^rtl/#$(CUT_FAULT)/rtl/#' tb/sft_rtl.f > $(CUT_FAULT)/rtl.f
-	@if $(SIMULATE) $(CUT_FAULT)/reset_cut.log sft_tb "" "$(CUT_RUN)" -f $(CUT_FAULT)/rtl.f $(BENCH_TB); then \
-	  echo "sim-cut-fault: run reset_cut passed the RTL without the cut-plane flag"; exit 1; \
+# The run must fail on a copy of the RTL without the cut-plane flag, and on
+# one whose flag misses a second reset at the start of the drop. Either way
+# the tail of the cut plane comes out as a plane with a header of its own.
+sim-cut-fault: $(addprefix sim-cut-fault-,$(CUT_FAULTS))
+
+.PHONY: $(addprefix sim-cut-fault-,$(CUT_FAULTS))
+
+$(addprefix sim-cut-fault-,$(CUT_FAULTS)): sim-cut-fault-%:
+	@rm -rf $(SIM)/$* && mkdir -p $(SIM)/$*/rtl && cp rtl/*.sv $(SIM)/$*/rtl/
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SIM)/$* < tests/faults/$*.patch > $(SIM)/$*/patch.log \
+	  || { cat $(SIM)/$*/patch.log; echo "$@: tests/faults/$*.patch does not apply"; exit 1; }
+	@! grep -q -e offset -e fuzz $(SIM)/$*/patch.log \
+	  || { cat $(SIM)/$*/patch.log; echo "$@: tests/faults/$*.patch applies only with an offset"; exit 1; }
+	@sed 's#^rtl/#$(SIM)/$*/rtl/#' tb/sft_rtl.f > $(SIM)/$*/rtl.f
+	@if $(SIMULATE) $(SIM)/$*/reset_cut.log sft_tb "" "$(CUT_RUN)" -f $(SIM)/$*/rtl.f $(BENCH_TB); then \
+	  echo "$@: run reset_cut passed the RTL of tests/faults/$*.patch"; exit 1; \
 	fi
-	@! grep -q '^BENCH PASS' $(CUT_FAULT)/reset_cut.log \
-	  || { echo "sim-cut-fault: run reset_cut printed BENCH PASS on the faulty RTL"; exit 1; }
-	@grep -q '^BENCH FAIL .* (sequence 0) word 0 is ' $(CUT_FAULT)/reset_cut.log \
-	  || { echo "sim-cut-fault: no wrong header reported"; tail -5 $(CUT_FAULT)/reset_cut.log; exit 1; }
-	@grep '^BENCH FAIL' $(CUT_FAULT)/reset_cut.log | head -4
-	@echo "sim-cut-fault: the tail of the cut plane was sent as a plane"
+	@! grep -q '^BENCH PASS' $(SIM)/$*/reset_cut.log \
+	  || { echo "$@: run reset_cut printed BENCH PASS on the faulty RTL"; exit 1; }
+	@grep -q '^BENCH FAIL .* (sequence 0) word 0 is ' $(SIM)/$*/reset_cut.log \
+	  || { echo "$@: no wrong header reported"; tail -5 $(SIM)/$*/reset_cut.log; exit 1; }
+	@grep '^BENCH FAIL' $(SIM)/$*/reset_cut.log | head -4
+	@echo "$@: the tail of the cut plane was sent as a plane"
+
+# The flag that misses a second reset at the start of the drop must fail
+# each sweep of that reset, the one after a run write and the one out of
+# reset. The run stops at its first failing plane, so it runs once with
+# each sweep first, and each must stop inside the sweep that came first.
+CUT_SWEEP_RTL := $(SIM)/cut_drop_sweeps
+
+sim-cut-fault-cut_drop_forgotten: sim-cut-fault-sweeps
+
+.PHONY: sim-cut-fault-sweeps
+
+sim-cut-fault-sweeps:
+	@rm -rf $(CUT_SWEEP_RTL) && mkdir -p $(CUT_SWEEP_RTL)/rtl && cp rtl/*.sv $(CUT_SWEEP_RTL)/rtl/
+	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(CUT_SWEEP_RTL) < tests/faults/cut_drop_forgotten.patch \
+	  > $(CUT_SWEEP_RTL)/patch.log || { cat $(CUT_SWEEP_RTL)/patch.log; exit 1; }
+	@sed 's#^rtl/#$(CUT_SWEEP_RTL)/rtl/#' tb/sft_rtl.f > $(CUT_SWEEP_RTL)/rtl.f
+	@for first in 'by a run write' 'out of reset'; do \
+	  case "$$first" in \
+	    out*) log=$(CUT_SWEEP_RTL)/release.log; order=+release_sweep_first;; \
+	    *)    log=$(CUT_SWEEP_RTL)/run_write.log; order=;; \
+	  esac; \
+	  if $(SIMULATE) $$log sft_tb "" "$(CUT_RUN) $$order" -f $(CUT_SWEEP_RTL)/rtl.f $(BENCH_TB); then \
+	    echo "$@: run reset_cut $$order passed the faulty RTL"; exit 1; \
+	  fi; \
+	  if [ "$$(grep '^sweep of rst_n' $$log)" != "sweep of rst_n over a drop begun $$first" ] \
+	     || ! grep -q '^BENCH FAIL .* (sequence 0) word 0 is ' $$log; then \
+	    echo "$@: run reset_cut did not stop with a wrong header in the sweep of a drop begun $$first"; \
+	    tail -5 $$log; exit 1; \
+	  fi; \
+	  echo "  drop begun $$first: $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	done
+	@echo "$@: both sweeps send the tail of the cut plane as a plane"
 
 ci-sim: sim-xcheck sim-lanes2 sim-wrap sim-wrap-fault sim-cut-fault

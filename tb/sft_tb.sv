@@ -1947,6 +1947,11 @@ module sft_tb;
   // that beat would end the drop before the drop can be seen.
   task automatic cut_reset(bit clear_run, bit let_go = 1'b1);
     @(negedge clk);
+    pulse_cut_reset(clear_run, let_go);
+    wait_fit_ready("after rst_n cut a plane");
+  endtask
+
+  task automatic pulse_cut_reset(bit clear_run, bit let_go);
     fork
       pulse_resets(1'b1, 1'b0, CUT_RESET_NS);
       begin
@@ -1962,7 +1967,6 @@ module sft_tb;
         end
       end
     join
-    wait_fit_ready("after rst_n cut a plane");
   endtask
 
   task automatic check_drop_waiting(string when);
@@ -2015,6 +2019,127 @@ module sft_tb;
       fail($sformatf("%0d planes received and %0d checked %s, expected %0d", planes_since_reset,
                      planes_checked - cut_checked_before, when, planes));
     end
+  endtask
+
+  // The block takes the start that begins the drop at the third rising clk
+  // edge after the run write ends, behind the two-stage synchronizer, and at
+  // the fifth after a release of rst_n with run set, behind the reset
+  // synchronizer and the two unit stages. Each sweep starts one edge earlier.
+  localparam int  RUN_START_EDGE     = 3;
+  localparam int  RELEASE_START_EDGE = 5;
+  localparam int  DROP_SWEEP_CYCLES  = 4;
+  localparam int  DROP_SWEEP_LIMIT   = 12;
+  localparam int  BEFORE_DROP        = -1;
+
+  int  sweep_pairs = 0;
+
+  // The release waits for a falling clk edge. A release after a fixed time
+  // can meet a rising edge (at a clk period of 0.8 ns it does), and then the
+  // edge at which the block leaves reset is a simulation race.
+  task automatic cut_reset_run_kept();
+    fork
+      begin
+        rst_n = 1'b0;
+        #(CUT_RESET_NS);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge clk);
+        hold_span = NO_HOLD;
+      end
+    join
+  endtask
+
+  // A plane cut, then rst_n again on the falling clk edge after rising edge
+  // fall_edge, counted from the end of the run write or from the release of
+  // the cut with run kept set. Gives the cycle of the drop that rst_n cut.
+  task automatic drop_start_reset(bit run_kept, int fall_edge, output int drop_cycle);
+    real    since;
+    int     ordinal;
+    int     run_write;
+    int     counted;
+    int     ready_edge;
+    string  when;
+
+    ordinal = queue_plane_list('{cut_normal[sweep_pairs % 3], cut_normal[(sweep_pairs + 1) % 3]});
+    sweep_pairs++;
+    hold_source(ordinal, CUT_BEAT);
+
+    // First cut
+    if (run_kept) begin
+      @(negedge clk);
+      cut_reset_run_kept();
+      since = $realtime;
+    end else begin
+      cut_reset(1'b1);
+      run_write = apb_post(1'b1, REG_CTRL, 32'h1);
+      wait (apb_finished >= run_write);
+      since = apb_end_times[run_write - 1];
+    end
+
+    // A rising edge in the time step of the write or the release is not
+    // counted, because the block's flops still see the old value there
+    counted    = 0;
+    ready_edge = 0;
+    while (counted < fall_edge) begin
+      @(posedge clk);
+      if ($realtime > since) begin
+        counted++;
+        @(negedge clk);
+        if (ready_edge == 0 && strip_ready === 1'b1) begin
+          ready_edge = counted;
+        end
+      end
+    end
+    drop_cycle = ready_edge == 0 ? BEFORE_DROP : fall_edge - ready_edge;
+
+    // Second rst_n
+    pulse_cut_reset(1'b1, 1'b1);
+    wait_fit_ready("after rst_n at the start of a drop");
+    if (!run_kept) begin
+      check_write(run_write);
+    end
+
+    when = {"after rst_n ",
+            drop_cycle == BEFORE_DROP ? "before the drop" : $sformatf("in cycle %0d of the drop", drop_cycle),
+            run_kept ? " begun out of reset" : " begun by a run write"};
+    cut_checked_before = planes_checked;
+    set_run(1'b1);
+    check_after_cut(1, when);
+  endtask
+
+  task automatic sweep_drop_start(bit run_kept);
+    string  begun;
+    string  since;
+    int     start_edge;
+    int     fall_edge;
+    int     drop_cycle;
+    bit     first_cycle_cut;
+
+    begun           = run_kept ? "out of reset" : "by a run write";
+    since           = run_kept ? "the release" : "the run write";
+    start_edge      = run_kept ? RELEASE_START_EDGE : RUN_START_EDGE;
+    drop_cycle      = BEFORE_DROP;
+    first_cycle_cut = 1'b0;
+    $display("sweep of rst_n over a drop begun %s", begun);
+    for (fall_edge = start_edge - 1; drop_cycle < DROP_SWEEP_CYCLES; fall_edge++) begin
+      if (fall_edge > start_edge + DROP_SWEEP_LIMIT) begin
+        fail($sformatf("no drop begun %s up to clk edge %0d after %s", begun, fall_edge - 1, since));
+        return;
+      end
+      step = $sformatf("rst_n at clk edge %0d after %s", fall_edge, since);
+      drop_start_reset(run_kept, fall_edge, drop_cycle);
+      if (fall_edge == start_edge - 1 && drop_cycle != BEFORE_DROP) begin
+        fail($sformatf("rst_n at clk edge %0d after %s fell in cycle %0d of the drop, not before it",
+                       fall_edge, since, drop_cycle));
+      end
+      first_cycle_cut |= drop_cycle == 0;
+    end
+    if (!first_cycle_cut) begin
+      fail($sformatf("no rst_n fell in the first cycle of a drop begun %s", begun));
+    end
+    $display("drop begun %s: rst_n at clk edges %0d to %0d after %s", begun, start_edge - 1, fall_edge - 1, since);
   endtask
 
   task automatic run_reset_cut();
@@ -2119,6 +2244,17 @@ module sft_tb;
     set_run(1'b1);
     check_after_cut(1, "after both resets");
 
+    // rst_n again as the drop starts, after a run write or out of reset.
+    // The bench stops at its first failing plane, so the planted fault of
+    // the cut-plane flag also runs with the second sweep first.
+    if ($test$plusargs("release_sweep_first")) begin
+      sweep_drop_start(1'b1);
+      sweep_drop_start(1'b0);
+    end else begin
+      sweep_drop_start(1'b0);
+      sweep_drop_start(1'b1);
+    end
+
     finish_case(0);
   endtask
 
@@ -2159,8 +2295,14 @@ module sft_tb;
   initial begin : watchdog
     real  limit_ns;
     limit_ns = 80_000.0;
-    if ($test$plusargs("test=run_toggle") || $test$plusargs("test=reset_clk")) begin
+    if ($test$plusargs("test=reset_cut")) begin
+      limit_ns = 110_000.0;
+    end
+    if ($test$plusargs("test=run_toggle")) begin
       limit_ns = 150_000.0;
+    end
+    if ($test$plusargs("test=reset_clk")) begin
+      limit_ns = 170_000.0;
     end
     if ($test$plusargs("test=reset_both")) begin
       limit_ns = 300_000.0;
