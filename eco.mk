@@ -128,7 +128,7 @@ top-eco-sram: $(ECO)/final.odb
 # The block's own rules run again with the changed block as the block, in a
 # make of their own, with the checks and hand-off in folders of their own
 ECO_MAKE = $(MAKE) --no-print-directory TOP=$(ECO) TOP_LAYOUT=eco TOP_SIGNOFF=$(ECO_SIGNOFF) \
-  TOP_NETLIST=$(ECO)/synth/synth.v CHECKS=$(BUILD)/checks_eco HANDOFF_SDC=$(BUILD)/handoff_sdc_eco RELEASE=1.6
+  TOP_NETLIST=$(ECO)/synth/synth.v CHECKS=$(BUILD)/checks_eco HANDOFF_SDC=$(BUILD)/handoff_sdc_eco RELEASE=1.7
 
 eco-gds: $(ECO)/final.odb
 	$(ECO_MAKE) top-gds

@@ -7,7 +7,7 @@
 # grade in a make of their own, with GRADE set, in folders named with the
 # grade.
 GRADE_FAST := 1250
-GRADE_MAKE  = $(MAKE) --no-print-directory GRADE=$(GRADE_FAST) RELEASE=1.6
+GRADE_MAKE  = $(MAKE) --no-print-directory GRADE=$(GRADE_FAST) RELEASE=1.7
 
 .PHONY: grade-build grade-signoff grade-checks grade-handoff grade-early grade-lock grade-designs \
         grade-lef-compare grade-lef-compare-fault grade-paths
