@@ -61,6 +61,8 @@ Signal        Setting
 Every reset pulse of a run has the minimum length, except one ``rst_n``
 pulse of 400 ns in run ``apb`` that leaves room for four refused accesses,
 and the ``rst_n`` pulses of 150 ns that cut a plane in run ``reset_cut``.
+In the sweep out of reset, the pulse that cuts the plane ends at the first
+falling ``clk`` edge after 150 ns.
 A ``presetn`` pulse that starts a quarter period after a rising edge of
 ``pclk`` also ends a quarter period after one, so the edges that follow the
 release are known.
@@ -123,8 +125,8 @@ STATUS                        ``active`` 1 and ``idle`` 1 with run set after the
 template                      a word read back after the run equals the case
 case files                    every file is present and as long as ``sizes.hex`` states, gains fit in
                               8 bits, and the results agree with the beats
-watchdog                      80 µs of simulated time, 150 µs for ``run_toggle`` and 300 µs for
-                              ``reset_both``
+watchdog                      80 µs of simulated time, 110 µs for ``reset_cut``, 150 µs for
+                              ``run_toggle``, 170 µs for ``reset_clk`` and 300 µs for ``reset_both``
 ============================  =============================================================================
 
 The grace of three ``clk`` edges after ``rst_n`` falls covers the two
@@ -162,6 +164,10 @@ drop under way          ``reset_cut``   with run set again and the source paused
                                         8 ``clk`` cycles
 planes after a cut      ``reset_cut``   exactly the planes after the cut plane are received and sent, the
                                         first with sequence number 0
+second reset at the     ``reset_cut``   with ``rst_n`` falling again in each ``clk`` cycle from one edge
+drop's start                            before the start that begins the drop to four cycles into it, and
+                                        run cleared during that reset, the next run drops the rest of the
+                                        cut plane and sends the plane after it as sequence number 0
 ======================  ==============  =====================================================================
 
 The unmapped addresses are the byte offsets 1 to 3 of every register,
@@ -219,7 +225,9 @@ Run              Case                Adds
                                      it, then at beat 64 with ``presetn`` between the release and the
                                      next run, then in the drop after beat 255 of the 257-beat plane,
                                      then both resets after a cut with the source restarted at the next
-                                     plane. Each start checks the drop and the planes after it.
+                                     plane, then two sweeps of a second ``rst_n`` over the start of the
+                                     drop, begun by a run write or out of reset with run set. Each start
+                                     checks the drop and the planes after it.
 ===============  ==================  =====================================================================
 
 The ``pslverr`` cases of run ``apb`` are a write to each read-only register,
@@ -291,10 +299,23 @@ Run              Simulated cycles  Wall time
 
 The sign-off command's list holds at most twelve runs, so run ``reset_clk``
 goes on with the cases of run ``reset_cut``. The table gives ``reset_clk``
-without them. With them it simulates 75,740 ``clk`` cycles in the
-simulator, and its watchdog is 150 µs. Run ``reset_cut`` alone simulates
-41,241 cycles (1.3 s in Verilator while a release build loaded the machine)
-and is the run of ``make sim-cut-fault``.
+without them. With them it simulates 95,088 ``clk`` cycles in the
+simulator (3.1 to 3.5 s in Verilator on a loaded machine), and its watchdog
+is 170 µs. Run ``reset_cut`` alone simulates 60,465 cycles (2.2 to 2.6 s in
+Verilator) and is the run of ``make sim-cut-fault``.
+
+In the sweeps of run ``reset_cut`` the start that begins the drop is taken
+at the third rising ``clk`` edge after the run write ends, and at the fifth
+after the release of ``rst_n`` with run set. The second ``rst_n`` falls on
+the falling ``clk`` edge after the counted rising edge, from edge 2 to 7
+after the write and from edge 4 to 9 after the release, so six resets
+each, one before the drop and five in its cycles 0 to 4. The release of
+the first reset in the sweep out of reset waits for a falling ``clk``
+edge, because a release on a rising edge makes the edge at which the block
+leaves reset a race in the simulator. Each sweep fails if its first reset
+does not fall before the drop or if none falls in the drop's first cycle.
+On the RTL before the flag took the resync pulse, both sweeps fail at the
+reset in the drop's first cycle, and every other point passes.
 
 The workload run reads 500 fits per 1,000 cycles (2,560 windows in 5,120
 cycles over ten planes). The plane ends that bound the window can fall one
@@ -346,6 +367,9 @@ run's fall ignored while a plane is received        ``run_toggle``   beat 0 take
 run control without the cut-plane flag              ``reset_cut``    header 0x00000001600C0000 (sequence 0, 12
                                                                      windows, framing error) for the tail of the
                                                                      cut plane
+cut-plane flag without the resync pulse             ``reset_cut``    header 0x00000001780F0000 (sequence 0, 15
+                                                                     windows, framing error) for the tail of the
+                                                                     cut plane, in each sweep
 cut-plane flag kept through both resets             ``reset_cut``    no result for the first plane after both
                                                                      resets, PLANES reads 0
 drop after a cut started without run                ``reset_cut``    ``strip_ready`` high and STATUS ``active``
@@ -373,8 +397,9 @@ sequence and counter wrap      ``make sim-wrap``           PLANES and WINDOWS sa
                                                            sim-wrap-fault``), a saturating sequence number,
                                                            a header that repeats 0xFFFF, a counter read
                                                            whose upper half follows the counter
-cut plane after ``rst_n``      run ``reset_clk``           run control without the cut-plane flag (``make
-                                                           sim-cut-fault``)
+cut plane after ``rst_n``      run ``reset_clk``           run control without the cut-plane flag, and a
+                                                           flag without the resync pulse in each sweep
+                                                           (``make sim-cut-fault``)
 tile scan shift                ``make tile-scan-sim``      a flop fed from its own output
 block scan shift               ``make top-scan-sim``       the first flop of chain 12 fed from its own output
 RTL against the placed tile    ``make tile-equiv-rtl``     a netlist with one gate changed
@@ -433,7 +458,7 @@ missing file, an unparsed report line, a net without parasitics or a pin
 without an arrival fails either check.
 
 Release 1.2 gates each SRAM's clock with its chip enable (ypsilanti-SFT
-Release Notes, section 5). Its checker, in ``eco/tb_sram_clock.patch``, is
+Release Notes, section 6). Its checker, in ``eco/tb_sram_clock.patch``, is
 a top of its own, ``sft_sram_clock_tb``, that runs ``sft_tb`` unchanged as
 its only instance and watches the clock pin of each of the ten SRAMs,
 because the sign-off testbench must not reach inside the block. In each
@@ -505,6 +530,16 @@ The following are known and not yet answered by a test.
   three ``clk`` edges of a beat with ``strip_last``, where that beat can
   still be taken, is not tested, and the bench's reading of such a cut is
   not checked against the block.
+* The sweeps of a second ``rst_n`` cut only beat 64 of a normal plane and
+  drop with beats offered. The second reset falls on a falling ``clk``
+  edge, so the phase within the cycle is not swept, and a gate-level run
+  sees it only at half a cycle. A second reset after a cut in the drop after
+  beat 255, ``presetn`` between the two resets, and run kept set through
+  the second reset are not swept. With run kept set, the drop out of reset
+  would drop the rest of the plane even where the flag was lost.
+* The bench stops at its first failing plane, so a run shows only the
+  first failing point of a sweep. ``make sim-cut-fault`` runs the second
+  sweep first as well to see both fail.
 * A cut is forgotten in run ``reset_cut`` only through two reset pulses
   that overlap fully. A ``presetn`` pulse that overlaps ``rst_n`` only
   partly is not tested.
