@@ -54,7 +54,7 @@ sft_top_1250,max_delays_ns,10.8
 sft_top_1250,period_ns,0.8
 sft_top_1250,power_mw,66.9759
 sft_top_1250,setup_slack_ns,0.008489
-sft_top_1250,synth_cells,18665
+sft_top_1250,synth_cells,19675
 sft_top_1250,timed_endpoints,21224
 sft_top_1250,wire_length_um,377296
 sft_top_eco,bench_cycles,36415
