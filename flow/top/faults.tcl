@@ -123,16 +123,17 @@ switch $::env(FAULT) {
         set leaf [$iterm getInst]
       }
     }
-    # The strongest buffer that makes the block miss hold by 3 ps at FF, so
+    # The strongest buffer that makes the block miss hold by 2 ps at FF, so
     # that the ECO stage has a miss to repair however much room the layout
-    # gives
+    # gives. A delay cell in place of the smallest buffer misses by tens of
+    # ps, more than the stage can repair without breaking setup.
     global_route -start_incremental
     set late_master ""
     foreach master {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
       $leaf swapMaster [[ord::get_db] findMaster $master]
       set slack [worst_slack -min -corner ff]
       puts [format "%s on %s: hold slack at FF %.1f ps" $master [$leaf getName] $slack]
-      if {$slack < -3} {
+      if {$slack < -2} {
         set late_master $master
         break
       }
