@@ -36,3 +36,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 037_release,8658d5c,signoff,10.0,0.0,4.9,0,0,3650.4
 038_release,501e350,signoff,8.5,0.0,11.1,0,0,4485.5
 039_release,c1c6161,signoff,12.1,0.0,9.6,0,0,4456.4
+040_release,0ebf737,signoff,16.3,0.0,9.6,0,0,4479.3
