@@ -6,7 +6,88 @@
 ypsilanti-SFT Release Notes
 ===========================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 keeps the record of a cut plane through a second reset of the
+``clk`` domain at the start of the drop, and rebuilds both grades from
+synthesis. The pins, the outline and the sign-off limits stay as they
+were. Both grades' hand-off views carry release 1.7. The release is commit
+0ebf737, signed off in run 040.
+
+1.1 Second reset at the start of a drop
+---------------------------------------
+
+The flag that records a cut plane is cleared by the start that begins the
+drop, and the same start sends the one-cycle resync pulse. Reception shows
+the drop only from the next ``clk`` edge. In release 1.6 the flag sampled
+reception alone at a reset edge, so an ``rst_n`` whose first edge fell in
+that cycle lost the flag and the pulse, and the next start took the rest of
+the cut plane as beat 0 onwards of a plane with a framing error. This held
+for a drop begun by the write that sets run and for one begun out of reset
+with run set. The flag now takes the resync pulse as well, so every cycle
+of a drop that has begun is recorded (ypsilanti-SFT Interface
+Specification, section 4.1). The mend is one gate in the spine and adds no
+flop.
+
+Run ``reset_cut``, and with it run ``reset_clk``, sweeps a second ``rst_n``
+over the start of the drop, one ``clk`` cycle at a time from one edge
+before the start to four cycles into the drop, for both ways of starting
+it. Run is cleared during the second reset and set after it, and each
+point checks that the rest of the cut plane gives no result and that the
+next plane comes as sequence 0. On the flag of release 1.6
+(``tests/faults/cut_drop_forgotten.patch``) both sweeps fail at the reset
+in the drop's first cycle, with the tail sent as header 0x00000001780F0000
+(``make sim-cut-fault``).
+
+1.2 Release run
+---------------
+
+Run 040 is ``make release THREADS=5`` in a fresh checkout of commit
+e72d792 with an empty ``build/`` and ``HOME``. Synthesis mapped the
+grade's block into 5% more cells for 0.15% more area, so its ``record``
+check failed on the cell count alone, and the figure was renewed. The
+planted hold fault of the grade's ECO stage found no buffer that missed
+by its 3 ps on the new block, and takes a miss of 2 ps since commit
+0ebf737. The grade's block sign-off and the grade's part of the release
+then ran again in the same build at that commit. All five levels passed
+at the release bars:
+
+=================  ======================  ======================  ==========
+Level              Verdict (run 040)       Setup, hold             Power
+=================  ======================  ======================  ==========
+``sft_tile``       SIGNOFF PASS            +18.1 ps, +0.4 ps       6.03 mW
+``sft_top``        SIGNOFF PASS            +56.7 ps, +10.6 ps      86.22 mW
+``sft_top_eco``    SIGNOFF PASS            +29.9 ps, +10.4 ps      59.74 mW
+``sft_tile_1250``  SIGNOFF PASS            +10.0 ps, +4.9 ps       6.79 mW
+``sft_top_1250``   SIGNOFF PASS            +16.3 ps, +9.6 ps       66.67 mW
+=================  ======================  ======================  ==========
+
+The tiles give release 1.6's figures, since their sources did not change.
+Every own check of both grades passed and every planted fault failed, and
+both hand-offs were built and read back. The drops in sustained fitting
+summed 2.47% (VDD) for the first grade and 2.75% for the grade, against
+3%. The SLVT share of the grade's block rose to 15.7% (limit 28%), and the
+hand-off abstracts of both grades keep every pin of release 1.4
+(runs/040_release.rst).
+
+1.3 Open items
+--------------
+
+* Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
+  an HB1 delay cell.
+* The spares are sized for the plan's two changes, but no change has been
+  made with them. Both cut-plane mends were laid out in new runs of both
+  grades.
+* The grade's part of run 040 ran at a later commit than the first
+  grade's, in the same build, and the grade's tile was not signed off
+  again at that commit.
+* Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, and a reset
+  within three ``clk`` edges of a beat with ``strip_last`` is not tested.
+  The sweeps of a second reset cut only beat 64, on a falling ``clk``
+  edge.
+
+2. Release 1.6
 ==============
 
 Release 1.6 mends the reception after a reset of the ``clk`` domain alone
@@ -17,7 +98,7 @@ pins, the outline and the sign-off limits stay as they were, apart from the
 tile's new goal of at most 80 ps of clock skew. Both grades' hand-off views
 carry release 1.6. The release is commit c1c6161, signed off in run 039.
 
-1.1 Cut plane after rst_n
+2.1 Cut plane after rst_n
 -------------------------
 
 When ``rst_n`` alone fell while a plane was being received, and run was
@@ -47,7 +128,7 @@ four more endpoints (3,360 against 3,356). The figures of
 ``runs/signoff.csv`` were renewed for that count with ``signoff run
 --record --only exceptions`` on the three blocks.
 
-1.2 Clock and threshold-voltage checks
+2.2 Clock and threshold-voltage checks
 --------------------------------------
 
 The targets below were measured by the flow's reports but compared with no
@@ -72,7 +153,7 @@ register without an arrival, a port that reaches anything but registers,
 or a net without parasitics. The SLVT check counts the standard cells of
 the level, taps and fill left out and the tiles at their own level.
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 Run 039 is ``make release THREADS=5`` in a fresh checkout of commit
@@ -97,7 +178,7 @@ summed 2.47% (VDD) for the first grade and 2.75% for the grade, against
 3%, and the hand-off abstracts of both grades keep every pin of release
 1.4 (runs/039_release.rst).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * Release 1.2's tile holds by 0.4 ps at FF, on the scan input path through
@@ -112,7 +193,7 @@ summed 2.47% (VDD) for the first grade and 2.75% for the grade, against
 * Run ``reset_cut`` cuts planes only at beats 64, 128 and 256, and a reset
   within three ``clk`` edges of a beat with ``strip_last`` is not tested.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 puts spare cells into both levels of both grades as a new base
@@ -120,9 +201,9 @@ layout. It changes no RTL and no function, and the pins, the outline and
 the sign-off limits stay as they were. The candidate is commit 501e350,
 with the drop count of commit 50895f9. In run 038 all five levels read
 SIGNOFF PASS at the release bars, but the run stopped before its end
-(section 2.3). Release 1.6 carries the spares, and its run 039 ran whole.
+(section 3.3). Release 1.6 carries the spares, and its run 039 ran whole.
 
-2.1 Spare cells
+3.1 Spare cells
 ---------------
 
 Each level carries groups of ten tied RVT cells (one scan flop, an AO22,
@@ -136,7 +217,7 @@ the plan's 17 um. The spare flops have tied clock pins and are on no scan
 chain. The sign-off's structure, equivalence and clock checks pass with the
 spares in and need no entry for them (runs/035_spare_cells.rst).
 
-2.2 Room in the grade's tile
+3.2 Room in the grade's tile
 ----------------------------
 
 The spares took the 1.25 GHz tile to 60.5% routed utilization, over the
@@ -155,11 +236,11 @@ spine took a fourth delay buffer and arrived up to 604.5 ps, over the
 limit is now taken back. Release 1.2's tile and block route to the same
 DEFs as before both changes (runs/037_release.rst).
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 Run 037, ``make release THREADS=5`` in a fresh checkout of commit a480908,
-failed: the grade's tile on its drop (section 2.2), and the first grade's
+failed: the grade's tile on its drop (section 3.2), and the first grade's
 blocks on the ``record`` check alone, whose figures were those of release
 1.4's layouts. The figures were renewed, the grade block's synthesized
 cell count with them, since its synthesis reads the grade tile's changed
@@ -200,7 +281,7 @@ The drops in sustained fitting are 2.47% (VDD, summed) for release 1.2 and
 2.75% for the grade, against 3% a rail, with the tile at 0.87% and 0.91%
 of its 1% share and the block at 1.60% and 1.84% of its 2%.
 
-2.4 New checks
+3.4 New checks
 --------------
 
 The checks below are new. Each must fail on its planted fault.
@@ -216,7 +297,7 @@ Pins against release 1.4          both grades' hand-off abstracts keep   the mov
                                   every pin of release 1.4's             abstract comparison
 ================================  =====================================  ===================================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 * No single ``make release`` has run from start to end on one commit of
@@ -228,7 +309,7 @@ Pins against release 1.4          both grades' hand-off abstracts keep   the mov
 * The spares are sized for the plan's two changes, but no change has been
   made with them.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 The candidate for release 1.4 is commit 1a26ed9 of this repository. It
@@ -239,9 +320,9 @@ specification assumes for the drop. The layouts of both grades are those of
 release 1.3, unchanged. Release 1.2 stays the 1.125 GHz hand-off, and the
 grade's hand-off views now carry release 1.4. Run 034 is ``make release
 THREADS=7`` in a fresh checkout of the candidate with an empty ``build/``
-(section 3.3).
+(section 4.3).
 
-3.1 The reset sweep's check
+4.1 The reset sweep's check
 ---------------------------
 
 The testbench's reset sweep abandons a template read at the ``pclk`` edge at
@@ -265,7 +346,7 @@ run. The grade's rows left ``tb/pending``, which is now removed, and the
 grade's bench, gate-level, coverage and mutant checks pass in full at
 0.8 ns.
 
-3.2 Static drop in sustained fitting
+4.2 Static drop in sustained fitting
 ------------------------------------
 
 The sign-off computes the drop at the whole workload's power, in which the
@@ -296,7 +377,7 @@ Every level meets its share and every rail its 3%, so the grid of neither
 grade was changed. The grade's margins are small: 0.035 points in the
 tile, 0.165 at the block and 0.227 on VDD summed.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Run 034 is ``make release THREADS=7`` in a fresh checkout of commit 1a26ed9
@@ -310,11 +391,11 @@ and ``sft_top_1250`` (+16.5 ps, +9.4 ps, 66.99 mW). The drop in sustained
 fitting gave run 033's figures on both grades. Every own check of release
 1.3 ran again on both grades and passed, every planted fault failed, and
 both hand-offs were built and read back (runs/034_release.rst). Besides the
-layout checks of section 4.6, these include the four-state check, the wrap
+layout checks of section 5.6, these include the four-state check, the wrap
 testbench, the SRAM clock checker, and the corner trial, orientation check
 and SDC port slacks of the hand-off read-back.
 
-3.4 New checks
+4.4 New checks
 --------------
 
 Each check below is part of ``make release``, and each was seen to fail on
@@ -325,11 +406,11 @@ Check                             Result                                  Seen t
 ================================  ======================================  ======================================
 reset sweep of the testbench      ``reset_both`` passes at 0.8 ns         a completed read recorded as
                                                                           abandoned (sign-off ``faults``)
-drop in sustained fitting         section 3.2                             a window 1 ns off, a block without
+drop in sustained fitting         section 4.2                             a window 1 ns off, a block without
                                                                           the SRAM addition
 ================================  ======================================  ======================================
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The open item of release 1.3 on the reset sweep is closed. No item is
@@ -337,7 +418,7 @@ added. The sustained-fitting power and the tile counts of the drop runs
 rest on the project's own measurement of the window, and the SRAM figures
 on the macros' typical-only views.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 The candidate for release 1.3 is commit f597871 of this repository. It adds
@@ -364,12 +445,12 @@ section 2).
 
 The grade is not signed off. Every timing, layout, power and logic check of
 both levels passes, but the sign-off testbench's ``reset_both`` run fails at
-exactly 0.8 ns on a tie in the locked testbench (section 4.5), so bench,
+exactly 0.8 ns on a tie in the locked testbench (section 5.5), so bench,
 gatesim, coverage and mutants stand open in ``tb/pending`` and the grade's
 verdict is SIGNOFF OPEN. An open item fails the release bars, so the grade
 was signed off without them.
 
-4.1 The grade
+5.1 The grade
 -------------
 
 The fit clock's period is now a setting. ``constraints/grade.tcl`` gives the
@@ -391,7 +472,7 @@ level above the nearest leaf, and is brought to the spine registers' target
 by delay buffers, so the SRAM clock pins are balanced with the rest of
 ``clk``.
 
-4.2 Closure
+5.2 Closure
 -----------
 
 Release 1.2's routed layouts, timed at 0.8 ns, missed setup by 59.2 ps in
@@ -442,7 +523,7 @@ Tile views against extraction    within 5 ps                  0.6 ps worst arc
 The outline, channels, layers and keep-out are release 1.2's, and the
 floorplan check of both routed levels passed.
 
-4.3 Outline and pins against release 1.2
+5.3 Outline and pins against release 1.2
 ----------------------------------------
 
 ``make grade-lef-compare`` compares the grade's hand-off LEF of each level
@@ -453,7 +534,7 @@ own release 1.2 hand-off. The check failed on a tile pin
 moved by one pitch (``make grade-lef-compare-fault``). The pin table of the
 integration notes, held to the hand-off views, is unchanged.
 
-4.4 Power
+5.4 Power
 ---------
 
 Before the grade's first sign-off run, its power was estimated from release
@@ -472,7 +553,7 @@ the signed-off layouts. In run 030, in sustained fitting, release 1.2 drew
 106.1 mW and the grade 120.7 mW, well above the 77.7 mW that release 1.2's
 notes estimated.
 
-4.5 The reset sweep at 0.8 ns
+5.5 The reset sweep at 0.8 ns
 -----------------------------
 
 The testbench's ``reset_both`` run sweeps the start of a reset over a
@@ -485,7 +566,7 @@ read only when it ended after the reset started, so it fails four of its
 0.8001 ns and at 0.8889 ns. The bench is locked, so the run stays at 0.8 ns,
 and its misses stand in ``tb/pending`` for the grade's configurations only.
 
-4.6 New checks
+5.6 New checks
 --------------
 
 Each check below is part of ``make signoff`` unless marked, and each was
@@ -500,7 +581,7 @@ path classes                      every class of the grade positive       a tabl
 summed drop                       2.05%, within 3%                        a tile drop of 2.5%
 grade's design description        period of the limits and of the         the 1.125 GHz limits against the
                                   constraints agree                       1.25 GHz grade
-measured power                    section 4.4                             a tile without SPEF, a period the
+measured power                    section 5.4                             a tile without SPEF, a period the
                                                                           SDC does not give, a run whose
                                                                           period differs from the simulated
                                                                           one (once, on a working build)
@@ -512,11 +593,11 @@ two faults, the views against extraction and their fault, the floorplan
 checks, the final-stage and ECO faults, the chip-enable duty count of the
 gated netlist, and the hand-off read-back with its faults.
 
-4.7 Open items added
+5.7 Open items added
 --------------------
 
 * The grade's sign-off stands open on the ``reset_both`` run at 0.8 ns,
-  which the locked testbench fails on a tie (section 4.5).
+  which the locked testbench fails on a tie (section 5.5).
 * The sustained-fitting power is a measurement of the project's own, with
   the tiles' activity in place, while the sign-off counts each tile at its
   own run's power. Over the whole workload the two differ by about 15%,
@@ -524,7 +605,7 @@ gated netlist, and the hand-off read-back with its faults.
 * The grade's SRAM figures rest on the same typical-only views as release
   1.2's.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 6fa7583 of this repository. It is the block of
@@ -539,7 +620,7 @@ layouts, and built and read back the hand-off views of the changed block.
 All three read SIGNOFF PASS (run 027). Release 1.1 (commit b8cedf5) and
 release 1.0 (commit 9213fd8) stay buildable from their commits.
 
-5.1 The change
+6.1 The change
 --------------
 
 The SRAM views charge 1.345 pJ on each clock edge whether the chip enable is
@@ -581,7 +662,7 @@ The flow scripts and constraints of release 1.1 did not change, and make
 rebuilds release 1.1's routed block as before. The block's repair and final
 stages run unchanged in the change's own folder (``build/sft_top_eco``).
 
-5.2 Clock arrival at the SRAMs
+6.2 Clock arrival at the SRAMs
 ------------------------------
 
 The tap point of each gate was chosen to keep the SRAM clock arrivals near
@@ -605,7 +686,7 @@ tree net. The routed result (``make eco-sram-arrivals``, run 027) is a
 change of +24.0 to +27.9 ps at SS (mean +25.7 ps) and +8.0 to +10.6 ps at
 FF (mean +9.0 ps), per SRAM as given in the integration notes, section 5.2.
 
-5.3 Paths through the gates
+6.3 Paths through the gates
 ---------------------------
 
 Every path that the gates touch was read in both layouts
@@ -643,7 +724,7 @@ worst setup path at SS (51.9 ps in the sign-off, against 58.2 ps on another
 path in release 1.1). No path needed repair, and no target or budget was
 relaxed.
 
-5.4 Sign-off of the change
+6.4 Sign-off of the change
 --------------------------
 
 ``signoff/sft_top_eco.toml`` includes the block's limits, locked unchanged,
@@ -655,7 +736,7 @@ ten cells to the tree, and the routing layers M1 to M7 because the changed
 nets are routed again. The design's RTL is the patched copy, and
 ``files.synth`` is its synthesized netlist, so the equivalence check proves
 the changed layout against the changed RTL. Its goal bounds ``power_mw`` at
-61.7 mW (section 5.5). The figures of the frozen check in run 027 are given
+61.7 mW (section 6.5). The figures of the frozen check in run 027 are given
 below.
 
 ============================  ======
@@ -671,7 +752,7 @@ nets rerouted                 44
 The sign-off counts 44 rerouted nets against the stage's 35, because it
 also counts nets whose wires the router moved beside the changed ones.
 
-5.5 Power
+6.5 Power
 ---------
 
 Each SRAM's chip-enable duty in the workload was counted on release 1.1's
@@ -700,13 +781,13 @@ its worst point lies in a tile in both layouts. The workload run includes
 the template load, in which the copies are written in turn. Over the run's
 measured part of sustained fitting alone, the same count estimates 77.7 mW.
 
-5.6 New checks
+6.6 New checks
 --------------
 
 Each check below is part of ``make signoff``, and those marked CI also of
 ``make ci``. Each was seen to fail on the input given, except the
 four-state check, for which no fault was planted. The path table joined
-``make signoff`` after commit 6fa7583 (section 5.3).
+``make signoff`` after commit 6fa7583 (section 6.3).
 
 ===============================  ======================================  ======================================
 Check                            Result in run 027                       Seen to fail on
@@ -718,8 +799,8 @@ duty of the gated netlist (CI)   clocked edges equal enabled cycles,     release
                                  none with the chip enable low           clocked over 31,000 times with its
                                                                          enable low
 four-state check (CI)            ``XCHECK PASS`` on the patched RTL      none planted
-SRAM clock arrivals              table of section 5.2                    a table without ten SRAMs
-SRAM paths                       table of section 5.3, no negative       a negative slack
+SRAM clock arrivals              table of section 6.2                    a table without ten SRAMs
+SRAM paths                       table of section 6.3, no negative       a negative slack
                                  slack
 ===============================  ======================================  ======================================
 
@@ -728,7 +809,7 @@ The checks of the block layout ran on the changed block as on release
 flat timing (setup +29.7 ps, hold +10.3 ps) and its two faults, the
 floorplan check of the routed block, the hand-off read-back and its faults.
 
-5.7 Hand-off files against release 1.1
+6.7 Hand-off files against release 1.1
 --------------------------------------
 
 ``make eco-handoff`` collects the views of release 1.2 in ``build/handoff``,
@@ -756,7 +837,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 ``RELEASE``                     release 1.2
 ==============================  ======================================================
 
-5.8 Open items added
+6.8 Open items added
 --------------------
 
 * The SRAM clock checker runs in a testbench top of its own, because the
@@ -772,7 +853,7 @@ block SDC, six files            the header, and the reference pins of ``clk``, w
 * The power goal rests on the whole workload run, whose template load keeps
   most SRAMs disabled. In sustained fitting the block draws more.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit b8cedf5 of this repository. Its layouts, and every
@@ -785,7 +866,7 @@ bars and every check of the project, and read the views back. Both levels
 read SIGNOFF PASS (run 026). Release 1.0 is commit 9213fd8 and stays
 buildable from that commit.
 
-6.1 Changes in the views
+7.1 Changes in the views
 ------------------------
 
 The views below were written anew, for the reasons given
@@ -809,11 +890,11 @@ SDC               sign-off's SDC library for the mean   nothing, each budget cou
 
 The corner's reason is the specification's reservation of it for the chip's
 monitor, which the 1.0 abstract hid from a chip's placer and router. MX is
-stated because the trial of section 6.3 checked it. The SDC is written per
+stated because the trial of section 7.3 checked it. The SDC is written per
 corner because no one register lies within 0.1 ps of the mean clock arrival
 at both SS and FF.
 
-6.2 What did not change
+7.2 What did not change
 -----------------------
 
 The RTL, constraints and layout scripts did not change, and the stages
@@ -821,7 +902,7 @@ wrote the layouts of release 1.0. Of the hand-off views, the Liberty files,
 netlists and SPEF of both levels and the tile's LEF are byte for byte those
 of run 025, and the GDS files differ in their time stamps alone (run 026).
 
-6.3 New checks
+7.3 New checks
 --------------
 
 Each new check is part of ``make handoff-check`` and of CI, and was seen to
@@ -849,7 +930,7 @@ A copy of the LEF with the M9 straps moved 0.036 um east, onto M9 tracks,
 passed the trial and the orientation check in MY. This is the option for a
 derivative that would make MY and R180 usable, and it was not built.
 
-6.4 Open items added
+7.4 Open items added
 --------------------
 
 * A placer sees the L-shaped footprint only with an ``OVERLAP`` layer in
@@ -862,7 +943,7 @@ derivative that would make MY and R180 usable, and it was not built.
   column of tiles in MY.
 * The logs of the SDC generation are not held to warnings.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the shower-shape template fitter ``sft_top`` as an ASAP7 hard
@@ -875,7 +956,7 @@ may stand open. Both levels read SIGNOFF PASS, and every check of the
 project passed (run 025). The RTL has been frozen since run 021, and the
 layouts of the release equal those of runs 022 and 024.
 
-8. Deliverables
+9. Deliverables
 ===============
 
 The release delivers the files below. The hand-off views are built from
@@ -912,14 +993,14 @@ hand-off views              ``build/handoff`` after ``make handoff``: GDS, LEF,
                             ``RELEASE`` and ``manifest.sha256``
 ==========================  =====================================================
 
-9. Targets
-==========
+10. Targets
+===========
 
 The targets of the specification are given below against the figures of
 the release run of 1.2, for the tile and the changed block. Sign-off figures
 come from each level's report, the others from the project's own checks in
 the same run. Release 1.1's figures are those of run 026, and release
-1.6's are given in section 1 and in the README.
+1.7's are given in section 1 and in the README.
 
 ===============================  ===========================  =====================================  ====================
 Target                           Limit                        Release run 027                        Measured by
@@ -954,7 +1035,7 @@ Power of the change (goal)       at most 61.7 mW              59.37 mW in the wo
 Tile views against extraction    within 5 ps                  0.7 ps worst arc                       views check
 ===============================  ===========================  =====================================  ====================
 
-10. Estimates
+11. Estimates
 =============
 
 The following figures are estimates, for the reasons given.
@@ -977,12 +1058,12 @@ The following figures are estimates, for the reasons given.
   their worst points, which lie in different places, so the block's sum is
   an upper bound.
 
-11. Not checked
+12. Not checked
 ===============
 
 The following were not checked in release 1.0, and stay unchecked in 1.1
 and 1.2 except where an item says otherwise. The block of release 1.2 was
-checked as that of release 1.1, with the checks of section 5.6 added.
+checked as that of release 1.1, with the checks of section 6.6 added.
 
 * The sign-off DRC ran on a sample of windows (36 of 77 for the tile, 199 of
   992 for the block). Two further draws of each level (seeds 2 and 3) passed
@@ -1000,7 +1081,7 @@ checked as that of release 1.1, with the checks of section 5.6 added.
 * Capture in ``shift`` mode, test patterns and fault coverage were not
   checked. Scan was simulated by shifting through all 13 chains.
 * The block was signed off in R0 alone. Release 1.1 checked MX by a trial
-  placement in a chip (section 6.3), not by a sign-off in MX.
+  placement in a chip (section 7.3), not by a sign-off in MX.
 * Nothing across the block's boundary in a chip (pin access, the chip's DRC
   and LVS) has been checked, beyond the corner trial of release 1.1.
 * The sign-off's equivalence checks compare with ``scan_en`` at 0 and leave
@@ -1015,12 +1096,12 @@ checked as that of release 1.1, with the checks of section 5.6 added.
 * Nets with a non-default rule (the clock trunks) were held to the LEF's
   spacing, not to the rule's. Neither Liberty nor the SDC limits fanout.
 
-12. Known weaknesses
+13. Known weaknesses
 ====================
 
 The following stay open after releases 1.0 to 1.2. None of them is a
 failing check. Those that releases 1.2 and 1.1 added are listed in sections
-5.8 and 6.4.
+6.8 and 7.4.
 
 * The template loop closes in 15 cycles at the planned four lanes, inside
   its limit of 16. A build at two lanes closes it in 17 cycles and misses
@@ -1042,7 +1123,7 @@ failing check. Those that releases 1.2 and 1.1 added are listed in sections
   stages after routing (the gate stage, then the repair and final stages),
   with no timing repair needed.
 
-13. Hand-off read-back
+14. Hand-off read-back
 ======================
 
 ``make handoff-check`` read the views of the release back as an integrator

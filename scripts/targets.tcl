@@ -12,7 +12,7 @@ set tile_insertion_limit  350
 set port_arrival_spread   40
 
 # ------------------------------------------------------------------------------
-# Threshold voltage (Release Notes, section 8)
+# Threshold voltage (Release Notes, section 10)
 # ------------------------------------------------------------------------------
 
 # SLVT cells in percent of the cells of a level, taps and fill left out
