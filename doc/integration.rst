@@ -20,19 +20,19 @@ ports, registers and handshakes are given in the ypsilanti-SFT Interface
 Specification.
 
 The chip receives GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-of the block and of the tile (section 9). These notes describe release 1.6.
+of the block and of the tile (section 9). These notes describe release 1.7.
 Its 1.125 GHz block is built as release 1.2 was: the block of release 1.1
 is laid out, and a clock gate in front of each of its ten SRAMs is added
 as an engineering change on the routed block (ypsilanti-SFT Release Notes,
-section 5). Release 1.5 added spare cells to both levels, and release 1.6
-mended the reception after a reset that cuts a plane and rebuilt both
-levels of both grades from synthesis (same notes, sections 1 and 2).
+section 6). Release 1.5 added spare cells to both levels, and releases 1.6
+and 1.7 mended the reception after a reset that cuts a plane and rebuilt
+both levels of both grades from synthesis (same notes, sections 1 and 2).
 Release 1.3 added a 1.25 GHz grade of the same block, and section 11
 describes where it differs. The outline, pins and supply straps are those
 of release 1.1. Each figure names the run that made it. The drops of
 sections 4.2 and 11.3 and the spare distances of section 12 are those of
-release 1.6 (run 039). Older figures were measured on earlier layouts of
-the same outline and pins, and the release notes give those of release 1.6
+release 1.7 (run 040). Older figures were measured on earlier layouts of
+the same outline and pins, and the release notes give those of release 1.7
 where they moved.
 
 2. Outline and placement
@@ -232,8 +232,8 @@ cycles loading templates. The state that draws most is sustained fitting
 level over the workload's sustained-rate window (``make drop-fitting``),
 with each tile at no less than its hottest power in place in the window
 (9.13 mW) and each SRAM at no less than the 2.0 mW (256x64) and 3.0 mW
-(256x128) that the specification assumes. The block then draws 108.24 mW.
-The drops of release 1.6 (run 039) are given below.
+(256x128) that the specification assumes. The block then draws 108.27 mW.
+The drops of release 1.7 (run 040) are given below.
 
 =====  ================  ================  ================  =======================
 Rail   Tile (limit 1%)   Top (limit 2%)    Block, summed     Left of 3% for the chip
@@ -741,14 +741,14 @@ The following are known and remain open after release 1.2 (run 027).
 ----------
 
 Release 1.3 added a build of the block for a fit clock of 1.25 GHz
-(``sft_tile_1250`` and ``sft_top_1250``). Its function is release 1.6's,
+(``sft_tile_1250`` and ``sft_top_1250``). Its function is release 1.7's,
 with the SRAM clock gates, and it is built afresh from synthesis at 0.8 ns.
 Its hand-off LEFs equal those of the first grade in outline, pins, pin
 shapes and order, layers and obstructions (``make grade-lef-compare``, no
 mismatch on either level), and its pin table is that of section 3, so it
 drops into the same place in the chip. Everything in sections 2 to 10 holds
 for the grade except the figures given here, all from run 030, which gave
-the same as run 029, and the drop of section 11.3, from run 039. Release 1.6
+the same as run 029, and the drop of section 11.3, from run 040. Release 1.7
 signs the grade off at the release bars (ypsilanti-SFT Release Notes,
 section 1).
 
@@ -807,7 +807,7 @@ should budget 121 mW at TT for the grade in sustained fitting, against
 106 mW for release 1.2. The static drop of the grade over the whole
 workload is 0.86% in the tile and 1.19% in the top, 2.05% summed. In
 sustained fitting, computed as in section 4.2 with each tile at 10.48 mW,
-the block draws 122.35 mW, and the drops of release 1.6 (run 039) are
+the block draws 122.42 mW, and the drops of release 1.7 (run 040) are
 given below.
 
 =====  ================  ================  ================  =======================
@@ -874,7 +874,7 @@ Limit                    17 um                            17 um
 =======================  ===============================  ===============================
 
 The distance is the Manhattan distance from the centre of a standard cell
-to the centre of the nearest group on the final layout of release 1.6,
+to the centre of the nearest group on the final layout of release 1.7,
 for the worse of the two grades. In the tile, group ``n`` stands at column
 ``n mod 7`` and row ``n div 7`` of the grid, with centres at x = 8.58 +
 15.0 x column and y = 8.37 + 14.58 x row (um, R0), each within 0.2 um. The

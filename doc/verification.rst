@@ -332,14 +332,15 @@ addresses. In run ``run_toggle`` one plane starts after run is set and
 cleared back to back, and one after run is set just before ``presetn``, and
 both are sent. All runs pass in the four-state simulator as well.
 
-The twelve runs together reach 99.3% of the RTL's lines (882 of 888) and
-98.8% of its branches (342 of 346) in the sign-off command's coverage. Built
+The twelve runs together reach 99.6% of the RTL's lines (892 of 896) and
+99.1% of its branches (349 of 352) in the sign-off command's coverage in
+run 040. Built
 with ``SFT_LANES`` at 2 (``make sim-lanes2``), every run but ``workload``
 passes with the same case files, and ``workload`` reads 250, as the
 ypsilanti-SFT Fit Algorithm Specification, section 7, gives for two lanes.
 
-In the mutant draw of the sign-off command, all 30 mutants of the block
-and all 20 of its control logic are caught. The synchronizer stage without
+In the mutant draw of the sign-off command in run 040, all 30 mutants of
+the block and all 20 of its control logic are caught. The synchronizer stage without
 its reset is caught by run ``reset_apb`` and the chip enable of copy 6 stuck
 at 1 by run ``apb``. At the tile, 28 of 30 and 20 of 20 are caught, and the
 runs reach 99.4% of the tile's lines and 98.9% of its branches. The rounding
