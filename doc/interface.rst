@@ -121,9 +121,11 @@ After ``rst_n``                   The ``clk`` domain takes the configuration aga
                                   fell while a plane was being received or beats were being dropped. That drop
                                   comes when run next starts, whether or not run was cleared around the reset,
                                   and ``presetn`` alone in between keeps it. A reset of both domains together
-                                  clears it. While the drop waits for run, ``strip_ready`` is low and STATUS
-                                  reads ``active`` 0 and ``idle`` 1. During the drop ``strip_ready`` is high
-                                  and STATUS reads ``active`` 1 and ``idle`` 0.
+                                  clears it: one reset falls before the other domain has left reset (section
+                                  4.2). If it falls within two ``pclk`` cycles of that moment, the drop may or
+                                  may not come. While the drop waits for run, ``strip_ready`` is low and
+                                  STATUS reads ``active`` 0 and ``idle`` 1. During the drop ``strip_ready`` is
+                                  high and STATUS reads ``active`` 1 and ``idle`` 0.
 ``presetn`` alone                 The register file is cleared, so ``CTRL.run`` reads 0. The ``clk`` domain
                                   ignores requests from the ``pclk`` domain while it is in reset, and treats the
                                   run bit as cleared: it finishes the plane being received and all work in

@@ -84,11 +84,14 @@ beats taken after the reset up to and including the next ``strip_last`` are
 expected to give no result if the reset cut a plane or a drop, or if
 ``CTRL.run`` is set when the reset ends. A cut is remembered through further
 ``rst_n`` pulses and through ``presetn`` alone, until the drop has ended, and
-is forgotten when ``presetn`` is low while ``rst_n`` is low. A plane or drop
-is cut when the last beat taken before the reset had no ``strip_last``, or
-when a drop was still expected. Beats taken while ``rst_n`` is low are lost.
-After ``presetn`` alone the plane being received must still be completed and
-sent, and no further plane may start.
+is forgotten when ``presetn`` is low at a ``clk`` edge while ``rst_n`` is
+low. This matches a reset of both domains together (section 4.1 of the
+specification), except where one reset falls within two ``pclk`` cycles of
+the other domain leaving reset, where the specification leaves the drop open.
+A plane or drop is cut when the last beat taken before the reset had no
+``strip_last``, or when a drop was still expected. Beats taken while
+``rst_n`` is low are lost. After ``presetn`` alone the plane being received
+must still be completed and sent, and no further plane may start.
 
 A plane may start only while the bench's copy of ``CTRL.run`` is set, or as
 the one plane that the ``clk`` domain can still start after the bit falls.
@@ -250,9 +253,7 @@ Point                                  Reading
 =====================================  ==========================================================================
 beats dropped after ``rst_n``          if ``CTRL.run`` is set when the reset ends, or if the reset cut a plane or
                                        a drop, whatever run did in between. Otherwise the first beat taken after
-                                       run is set is beat 0 of a plane. A cut is forgotten only by a reset of
-                                       both domains, taken as ``presetn`` low at a ``clk`` edge while ``rst_n``
-                                       is low. Run ``reset_cut`` lets the two pulses overlap fully.
+                                       run is set is beat 0 of a plane.
 STATUS with run set                    ``active`` 1, and ``idle`` 1 once no plane, window or result is in flight
 TPL_CMD read                           returns 0 without ``pslverr``, also during a run
 template read cut by ``rst_n``         ends with ``pslverr`` and leaves TPL_DATA0 and TPL_DATA1 unchanged, or
@@ -543,7 +544,8 @@ The following are known and not yet answered by a test.
   sweep first as well to see both fail.
 * A cut is forgotten in run ``reset_cut`` only through two reset pulses
   that overlap fully. A ``presetn`` pulse that overlaps ``rst_n`` only
-  partly is not tested.
+  partly, and a reset that falls shortly before or after the other domain
+  leaves reset, are not tested.
 * The SRAM clock checker of release 1.2 is not part of the sign-off
   testbench, so the sign-off's gate-level and mutant runs do not include it.
   It judges whole cycles, so an edge that raced the falling edge of ``clk``
